@@ -1,0 +1,251 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had no part in it and who
+worked from the requirements and the plan alone. The first review found R1 to
+R22, the second, after those fixes, found S1 to S6. Each finding came with a
+concrete failing case, and the plan and *smmu_write interface* were fixed
+before the RTL. The design as described in *smmu_write: stage-2 write
+translation block* includes every fix below.
+
+The last column names the run or check that is to cover each finding. Bench
+runs are named by their plusargs (workload, random, sync, ecc, core_reset,
+ring_reset, directed). The entries are filled in with the case name as each
+test lands, and none of them says that a test passes. Results are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sync reaches T3 in the cycle its slot's last completion is written.
+       It reads the old count, waits in the sync table, and no later update
+       of its slot ever comes, so it is never acknowledged.
+     - serious
+     - "Outstanding" is decided from the tracker's slot fields in flops. The
+       count is compared as at least the snapshot, at insertion with that
+       cycle's update bypassed, and at every update.
+     - model check (counter pipeline), bench run directed (sync in the cycle
+       of the last completion)
+   * - R2
+     - Back-to-back 4-beat hits. Each row read delivers two beats but only
+       one is used before the next access reloads the macro output, so the
+       egress gets at most 0.67 beats a cycle.
+     - serious
+     - The other half row is held in a clock-gated 640-bit register and
+       decoded in the next cycle.
+     - bench run workload (``hit_beats_per_cycle`` at least 0.99, macro
+       models that drive noise except after a read)
+   * - R3
+     - A 2 MB block is used at two pages, which sit in two TLB sets. One
+       address invalidation and a sync clear one set only, and a write to
+       the other page still hits after the acknowledge.
+     - serious
+     - Each way records its level, and a per-slot flag marks slots that may
+       hold blocks. An address invalidation of such a VMID sweeps every set
+       and matches each entry at its own level.
+     - bench run directed (2 MB and 1 GB blocks, several pages, one
+       invalidation and a sync, every page walks again)
+   * - R4
+     - A core reset alone in mid-traffic leaves half-sent bursts and
+       late responses on the core links that cannot be told from new
+       traffic.
+     - serious
+     - ``rst_core_n`` is the ARESETn of the four core links, so their
+       partners reset with the core. Pending syncs are dropped.
+     - bench run core_reset (links reset alongside, ring traffic throughout,
+       access in the first cycle after)
+   * - R5
+     - A VMID's walk-cache entry survives when its slot goes to a new VMID
+       without an invalidation, and the new VMID's walk uses the old table.
+     - serious
+     - A context fill that changes a slot's VMID clears the walk cache.
+     - bench run directed (slot reuse without invalidation)
+   * - R6
+     - A ring context invalidation finds the valid bit clear while a fill
+       for that stream is in flight, and the fill then installs the old
+       context.
+     - serious
+     - The context invalidation enters T0 as an operation and its ring
+       access is answered at T3.
+     - bench run directed (context invalidation during a slow fill)
+   * - R7
+     - TLB, CTX and WC do not fit in the north half of the second column,
+       side by side or stacked.
+     - serious
+     - All three are stacked at x 66.75 to 100 from the north edge down to
+       y 70, and the counters, tracker and egress AW and B logic move to the
+       south-east.
+     - floorplan check (inside the core, no overlap, orientation, halos),
+       placement run
+   * - R8
+     - With 1-beat writes and a long walk, a new even beat takes a free slot
+       whose row partner has not left yet, and its half-row write destroys
+       that beat.
+     - serious
+     - Buffer space is allocated by rows.
+     - bench run random (1-beat writes, long walks, full buffer, egress
+       back-pressure, all data checked)
+   * - R9
+     - The last covered write's egress B arrives while ``ing_bready`` is low,
+       and the acknowledge waits for the ingress B channel.
+     - serious
+     - Separate completion and ingress-B pointers on the tracker.
+     - bench run sync (``ing_bready`` held low)
+   * - R10
+     - A write faults at T3 before its beats arrive, and its B is sent
+       before its WLAST.
+     - serious
+     - A faulted entry is done only once its last beat has been dropped.
+     - bench run random (assertion that no B precedes its last beat),
+       bench run directed (AW well ahead of W)
+   * - R11
+     - The timing table left out flop overhead and uncertainty on the port
+       paths.
+     - moderate
+     - Budgets restated as about 1,020 ps a cycle, 398 ps at the egress,
+       710 ps at the ingress, 650 ps at the read master and message port.
+     - placement run (SS timing, worst path of each group)
+   * - R12
+     - A write behind a context miss has captured its context read, the
+       fill reloads the macro output, and the write resumes with stale data.
+     - moderate
+     - After a fill or walk, every younger operation is squashed and the
+       pipeline restarts from the missed one at T0.
+     - bench run directed (two writes of one stream, the first missing)
+   * - R13
+     - A TLB fill writes one way and, with no write mask, overwrites the
+       other.
+     - moderate
+     - The set word from T2 is kept and the merged set written back.
+     - bench run directed (two IPAs of one set used in turn, each walked
+       once)
+   * - R14
+     - With 1-beat writes every cycle the AW queue never empties and a sync
+       never enters T0.
+     - moderate
+     - A waiting message takes the next T0 slot.
+     - bench run sync (sync under continuous 1-beat writes)
+   * - R15
+     - ``egr_wready`` falls for one cycle and a same-cycle stall cannot reach
+       the buffer read 230 um away within the port budget.
+     - moderate
+     - A W output bank at the east edge with credits to the read side.
+       The pin registers are now as in S2.
+     - bench run random (egress back-pressure), placement run
+       (``egr_wready`` paths)
+   * - R16
+     - Two issues of one slot in consecutive cycles write the same count,
+       and a sync behind them takes too small a snapshot.
+     - moderate
+     - Bypass issue after issue, snapshot after issue and completion after
+       completion.
+     - model check (counter pipeline), bench run directed (back-to-back
+       issues of one slot, then a sync)
+   * - R17
+     - A slow write of one VM delays a sync of another VM, because
+       completions were counted in tracker order.
+     - moderate
+     - At first kept as stated contention. It no longer arises, because
+       the fix of S3 counts each completion as its B arrives.
+     - bench run sync (contended and uncontended latency reported apart)
+   * - R18
+     - Four syncs of one VMID are satisfied by one B, and the single
+       acknowledge port sends them in four cycles.
+     - moderate
+     - Another acknowledge due in the same cycle is contention, and the sync
+       table holds the waiting acknowledges.
+     - bench run sync (several syncs of one VMID)
+   * - R19
+     - A ring reset in mid-handshake leaves the core half raising an old
+       acknowledge, which completes the first access after the reset.
+     - moderate
+     - Each side's reset state is synchronized into the other, the core half
+       returns to idle, and the ring half waits for it. Completed by S5.
+     - bench run ring_reset (reset at each phase, access in the first cycle
+       after)
+   * - R20
+     - The east-west data crossing was routed on M5 to M7, but only M6 is
+       horizontal over a macro.
+     - moderate
+     - Crossing budgeted on M6, about 2,400 tracks free of power vias over
+       the buffer column against 800 wires.
+     - placement run (global-route congestion map)
+   * - R21
+     - Every macro input needs about 50 ps of hold, and the library has no
+       hold cells.
+     - moderate
+     - 2,000 to 4,000 BUFx2-class buffers budgeted.
+     - placement run (hold repair count after the clock tree)
+   * - R22
+     - Writes streaming into a 2 MB block miss the TLB at every page and each
+       miss takes three dependent reads, below the port's rate.
+     - moderate
+     - The walk cache also holds level-1 and level-2 block descriptors.
+     - bench run directed (streaming into a 2 MB block, reads counted a
+       page)
+   * - S1
+     - VMID 7 holds block entries on slot 3, loses the slot and later gets
+       slot 12, whose flag is clear. An address invalidation for VMID 7 then
+       rewrites one set and misses the block entries in others.
+     - serious
+     - Sweep every set when either the current slot's flag or a lost-slot
+       flag is set. The lost-slot flag clears only when the whole TLB is
+       cleared.
+     - bench run directed (block entries, slot loss and reuse, address
+       invalidation, sync, every page walks again)
+   * - S2
+     - Outputs straight from flops whose readies only reach other flops
+       cannot keep AXI's handshake. The block learns of an acceptance one
+       cycle late and either repeats or loses a beat. A skid mux before the
+       577 pins would make them mux-driven.
+     - serious
+     - ``egr_wready`` and ``egr_awready`` drive the load enables of the
+       output flops directly, through buffers along the east edge within the
+       398 ps input budget, with the next beat held beside them. The load
+       enables are the enables of the clock gates of those registers.
+     - bench run random (egress back-pressure, each beat sent once and in
+       order), placement run (ready tree timing)
+   * - S3
+     - B responses return out of order. The completion pointer then steps
+       over a run of done entries one a cycle, and the acknowledge comes
+       later than six cycles after the last B.
+     - serious
+     - Each completion is counted when its B arrives. If the write is
+       younger than a waiting sync of its slot, that sync's snapshot is
+       incremented too.
+     - model check (counter pipeline), bench run sync (out-of-order B,
+       ``sync_ack_cycles``)
+   * - S4
+     - With ``ing_bready`` stalled, the tracker fills and the next write
+       waits at T3 for an entry, which blocks every sync and invalidation
+       behind it.
+     - serious
+     - A write enters T0 only after reserving its tracker entry and egress
+       AW queue entry, kept through replay.
+     - bench run sync (``ing_bready`` low until the tracker is full, then
+       invalidations and syncs)
+   * - S5
+     - After a ring reset the core half reports idle while a context
+       invalidation is still in the pipeline, and its acknowledge later
+       completes the first new access.
+     - moderate
+     - The core half reports idle only when its accepted operation has
+       retired, with the acknowledge suppressed. Payload flops have no
+       reset and hold until then.
+     - bench run ring_reset (reset during a context invalidation, access in
+       the first cycle after)
+   * - S6
+     - A message arriving every cycle always takes T0 ahead of the AW queue,
+       and writes never enter.
+     - moderate
+     - After each message or register operation the next T0 slot goes to a
+       waiting write, which reaches T3 (with replays) before another
+       message enters.
+     - bench run sync (continuous messages and writes, both progress)

@@ -1,0 +1,881 @@
+=============================================
+smmu_write: stage-2 write translation block
+=============================================
+
+The block translates posted writes from one x8 PCIe Gen5 root port through
+stage 2 of the server SMMU. A write arrives on the ingress AXI4 slave with an
+intermediate physical address (IPA) and a 16-bit stream ID. The stream context
+gives its VMID, VM slot and stage-2 table, the TLB or the walker gives the
+physical address, and the write leaves on the egress AXI4 master in arrival
+order, with its data checked by SEC-DED on the way through. Invalidations and
+syncs arrive from the interconnect on a message port, and a sync is
+acknowledged once every earlier write of its VM has its response from the
+interconnect.
+
+The block is one level, ``smmu_write``, placed flat on ASAP7 with the
+restricted cell library at about 50,000 standard cells and ten SRAM macros. It
+runs at 800 MHz (``clk_core``), with a register ring on an asynchronous
+200 MHz clock (``clk_ring``). TLB hits sustain one 64-byte beat a cycle
+(51.2 GB/s), against 31.5 GB/s for the root port.
+
+Every port, register and memory format is specified in *smmu_write
+interface*. This document explains how the block works and how it is laid
+out.
+
+Units and data flow
+===================
+
+A write takes two paths through the block. Its address goes through the
+translation pipeline, and its data goes through the write-data buffer. The two
+meet again at the egress, where the buffer sends the beats of each write
+after the pipeline has issued its address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Unit (module)
+     - Contents
+     - Macros
+     - Planned cells
+   * - Ingress (``smmu_ingress``)
+     - AW skid register, 16-entry AW queue, W input register, SEC-DED
+       encoder, pairing register, row allocation
+     -
+     - 8,000
+   * - Write-data buffer (``smmu_data_buffer``)
+     - five macros, write command queue, row scheduling, held half row,
+       SEC-DED decoder and correction
+     - DB0 to DB4
+     - 8,000
+   * - Translation (``smmu_translate``)
+     - pipeline T0 to T3, arbitration, replay, fault checks
+     -
+     - 2,500
+   * - Context cache (``smmu_context``)
+     - stream contexts and their fill
+     - CTX
+     - 2,500
+   * - TLB (``smmu_tlb``)
+     - two ways of 256 sets, one LRU bit a set, block flags
+     - TLB
+     - 3,500
+   * - Walker (``smmu_walker``)
+     - stage-2 walk, walk cache, read master
+     - WC
+     - 4,000
+   * - Invalidation and sync (``smmu_sync``)
+     - message port, VMID-to-slot table, sync table, issue and completion
+       counters
+     - CNT0, CNT1
+     - 6,500
+   * - Egress (``smmu_egress``)
+     - egress AW queue, W output bank and pin registers, tracker, B handling
+     -
+     - 11,000 at depth 64
+   * - Registers (``smmu_ring``, ``smmu_registers``)
+     - ring node, clock-domain crossing, core registers
+     -
+     - 3,500
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``sram_*``, ``clock_gate``, ``synchronizer``), and the SEC-DED code lives in
+``secded_encode`` and ``secded_decode``.
+
+Memories
+--------
+
+None of the macros has a write mask, so every write replaces a whole row. Read
+data is valid only in the cycle after the read, because any later access
+reloads the output. Both facts shape the design. Fills merge what they keep,
+and every consumer of read data either uses it at once or registers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Name
+     - Master
+     - Words x bits
+     - Use
+   * - DB0 to DB4
+     - fakeram7_64x256
+     - 64 x 256
+     - 128 beats, two a row. A beat is eight 80-bit codewords (64 data,
+       8 strobe and 8 check bits), so a row of two beats is 1,280 bits.
+       Macro k holds the same 128-bit slice of both beats, so the beat
+       select stays local to each macro's outputs.
+   * - CTX
+     - fakeram_256x128
+     - 256 x 128
+     - stream contexts, indexed by sid[7:0] and tagged with sid[15:8]. Valid
+       bits and tags in flops.
+   * - TLB
+     - fakeram7_256x256
+     - 256 x 256
+     - way 0 in bits 127:0 and way 1 in bits 255:128. Index IPA[19:12] xor
+       VMID[7:0], tag VMID and IPA[47:12] (52 bits). Each way holds PA[47:12],
+       its level and a valid bit. Blocks are stored as 4 KB pages.
+   * - WC
+     - fakeram_256x64
+     - 256 x 64
+     - level-2 table descriptors and level-1 and level-2 block descriptors,
+       tagged by slot and IPA. Valid bits in flops.
+   * - CNT0, CNT1
+     - fakeregfile_64x64
+     - 64 x 64
+     - issue count and completion count of each of the 64 VM slots. One read
+       port and one write port each.
+
+A register-file read of the row written in the same cycle returns undefined
+data, so the counter logic bypasses the written value instead of reading
+it. The kit ships no usable model of fakeram7_64x256 or
+fakeregfile_64x64, so the testbench uses our own models, which drive a
+changing pattern on the outputs in every cycle except the one after a read.
+
+Normal operation
+================
+
+The translation pipeline
+------------------------
+
+Translation is a four-stage pipeline that takes one operation a cycle while
+everything hits:
+
+T0
+  The arbiter picks the next operation (a write from the head of the AW queue,
+  an invalidation or sync message, or a register operation) and reads the
+  context macro with sid[7:0].
+T1
+  The context word arrives. Its tag and valid bit (in flops) are checked, the
+  stream is checked against the stream table size and the enable bit, and
+  the TLB index IPA[19:12] xor VMID[7:0] is formed and sent to the TLB macro.
+T2
+  The TLB set arrives. Both ways are compared with the 52-bit tag, and the
+  hit way's page is selected into the address register. The set word is kept
+  for a possible fill.
+T3
+  Remaining fault checks are applied, the write's tracker entry is allocated,
+  its slot's issue count is incremented, its address enters the egress AW
+  queue and its write command goes to the data buffer.
+
+The egress address is ``{PA[47:12], IPA[11:0]}``. The ID, length, size, burst,
+cache and protection fields pass through unchanged, so the interconnect keeps
+the device's per-ID order.
+
+For example, take a 4-beat write from stream 0x0102 to IPA 0x12_3454_5040,
+whose context gives VMID 5 and slot 3. T0 reads context row 0x02, and T1 finds
+tag 0x01 there. The TLB set is IPA[19:12] xor VMID[7:0] = 0x45 xor 0x05 =
+0x40. If way 1 of set 0x40 holds VMID 5 and page 0x12_3454_5 with physical
+page 0x9_8765_4, the write leaves with address 0x9_8765_4040. Its four beats
+follow from the buffer as soon as T3 has sent the write command, one a
+cycle.
+
+A write enters T0 only after it has reserved a tracker entry and an entry of
+the egress AW queue (8 entries). The reservation stays with the write through
+squashes and replays until T3 turns it into an allocation, or releases the AW
+queue entry at once for a faulted write. Reserving at T0 means a write cannot
+stall inside the pipeline for lack of tracker space. Messages behind it reach
+T3 even when the root port holds ``ing_bready`` low and the tracker is full
+of finished writes.
+
+The arbiter gives a waiting message or register operation the next T0 slot
+ahead of the AW queue, to keep continuous traffic from starving a sync. In
+turn, after each message or register operation the next slot goes to a write
+if one is waiting with its reservation, and no further message enters until
+that write has reached T3, replays included. While both kinds wait they
+therefore alternate, and neither can starve the other. A register operation
+goes ahead of a waiting message. The ring sends the next one only after the
+last has finished, so register operations cannot starve messages either.
+
+For example, with a message and a write always waiting, T0 takes a message,
+then a write, then further writes until that first write has reached T3, and
+then the next message. Messages take about one slot in four, and writes keep
+their full beat rate as long as they are two beats long or more.
+
+The data path
+-------------
+
+The W input register at the west pins feeds the encoder, which forms eight
+80-bit codewords a beat (codeword k covers data[64k+63:64k] and
+strb[8k+7:8k]). The pairing register holds each even beat, and a row is
+written to all five macros when its odd beat arrives. Beats are packed in
+arrival order regardless of write boundaries, into a 128-beat ring of 64 rows.
+
+Space is allocated by rows, so an even beat is accepted only when both slots
+of its row are free. Without that rule a new even beat could overwrite, in a
+half-row write, an odd beat of the same row that has not yet left. A lone
+even beat is written as a half row when no partner arrives in the next cycle
+and rewritten with its partner later, so that no beat waits for a partner
+while the ingress is idle.
+
+A row write has priority over a read, and a row is read whenever no write is
+due. A read delivers both beats at once. One is decoded at once and the other
+is held in a clock-gated 640-bit register and decoded in the next cycle, so
+one read in two cycles gives one beat a cycle. The decoder corrects single
+errors and flags double errors. A beat with an uncorrectable codeword is sent
+with all strobes low and its write is answered SLVERR.
+
+The data buffer sends each write's beats only after T3 has issued its write
+command (beats, drop flag and tracker index), in T3 order. Decoded beats are
+registered and sent east to the W output bank (``WBANK_DEPTH`` entries),
+which returns a credit for each beat it passes on. The bank must cover the
+credit round trip across the block, which takes seven cycles, so it needs at
+least seven entries for one beat a cycle (with six the rate falls to 0.75).
+
+The egress pins
+---------------
+
+Every egress output comes straight from a flop at the east edge. The output
+registers for AW and W are loaded whenever they are empty or their ready is
+high, and ``egr_awready`` and ``egr_wready`` drive those load enables
+directly. A next-beat register (and a next-address register) beside the
+output flops supplies the value to load, and is refilled from the W output
+bank (or AW queue) in the same cycle. The pins stay flop-driven, and the
+handshake is legal AXI, because a beat that is accepted is replaced in the
+same cycle and one that is not accepted stays on the pins.
+
+The output and next registers sit behind clock gates whose enables are the
+load conditions, so each ready pin drives a few gate enables, the bank
+pointer and the credit flop instead of about 1,160 mux selects. The buffers
+from the pin to those loads run along the east strip. ``egr_bready`` comes
+from a flop, and ``egr_bvalid``, ``egr_bid`` and ``egr_bresp`` go only into
+flops.
+
+The tracker
+-----------
+
+The tracker is a ring of ``TRACKER_DEPTH`` entries allocated in order at T3.
+Each entry holds the ingress ID, the VM slot, the response and done and
+outstanding flags. An egress B marks the oldest outstanding entry with its
+ID, which matches AXI's per-ID ordering. A faulted write's entry is marked
+done by the data buffer once its last beat has been dropped, so its SLVERR
+cannot precede its last W beat.
+
+The ingress-B pointer walks the ring in allocation order and returns each
+done entry's response on ``ing_b``, as ``ing_bready`` allows. The entry is
+freed when its ingress B is accepted. Ingress B responses are therefore in AW
+arrival order for all IDs, which is stricter than AXI requires.
+
+Misses, walks and faults
+========================
+
+A context miss at T1 or a TLB miss at T2 stalls the pipeline. The context is
+fetched with one 16-byte read at ``STRTAB_BASE + 16 x sid``. A TLB miss starts
+a walk of up to four levels at 4 KB granule, from the start level and table
+given in the context. Before reading memory the walker looks up the walk
+cache. A hit on a level-1 or level-2 block descriptor needs no read at all,
+and a hit on a level-2 table descriptor needs one read (level 3). Caching
+block descriptors matters for writes that stream into a 2 MB block, which
+would otherwise miss the TLB at every 4 KB page and take three dependent reads
+each time.
+
+The read master has one read outstanding at a time, so context fills and walk
+reads are serialized.
+
+After a fill or a walk, every operation younger than the missed one is
+squashed, and the pipeline restarts from the missed one at T0. A fill reloads
+the output of the macro that a younger operation had already read, so that
+operation's captured data can no longer be trusted. A TLB fill writes back the
+whole set, with the other way taken from the set word read at T2, because the
+macro has no write mask. An operation that writes a TLB set at T2 keeps the
+next operation out of T2 for one cycle.
+
+Only successful translations are cached. A fault (stream out of range,
+stream disabled, translation, access flag, permission, address size or an
+external error on a read) sends nothing to the egress. The write still gets a
+tracker entry, its data is dropped beat by beat, and it returns SLVERR in
+order. The first fault is recorded in the fault registers and every fault is
+counted. A faulted write is counted in neither the issue nor the completion
+count.
+
+Invalidation and sync
+=====================
+
+Invalidations, syncs and the register ring's context invalidation all enter
+the pipeline at T0, in order with writes, so each one sees exactly the writes
+ahead of it.
+
+* An invalidation by VMID sweeps all 256 TLB sets while the pipeline is
+  stalled and clears every entry of that VMID.
+* An invalidation by VMID and address normally rewrites the one set that the
+  page indexes. The TLB keeps a flag for each slot that may hold block
+  entries, and one flag for VMIDs that lost their slot while their flag was
+  set. When either the VMID's current slot flag or the lost-slot flag is set,
+  the invalidation sweeps all sets instead, and clears each entry of the VMID
+  whose IPA matches above the entry's own level. The lost-slot flag is cleared
+  only when the whole TLB is cleared.
+* An invalidation of everything sweeps all sets and clears every entry and
+  every flag.
+* Every invalidation clears every valid bit of the walk cache, and so does a
+  context fill that changes the VMID of a slot in the slot table.
+* A context invalidation from the registers clears one stream's context. Its
+  ring access is acknowledged when it reaches T3, so it cannot race a context
+  fill that is still in flight.
+
+Example for the lost-slot flag: VMID 7 on slot 3 fills a 2 MB block entry,
+which sets slot 3's flag. Slot 3 is then given to VMID 9, so its flag moves to
+the lost-slot flag. Later VMID 7 gets slot 12, whose flag is clear. An
+address invalidation for VMID 7 still sweeps, because the lost-slot flag
+says that some VMID without a flag may hold block entries.
+
+Syncs and counters
+------------------
+
+Each of the 64 slots has an issue count (CNT0), incremented at T3 for every
+write that does not fault, and a completion count (CNT1), incremented when
+the write's egress B arrives. Completions are counted as their B responses
+arrive, in any order, not in tracker order.
+
+When a sync reaches T3, every earlier write of its VMID has its issue count.
+The sync looks its VMID up in the slot table, which is written by every
+context fill. If the VMID has no slot, or no tracker entry of that slot is
+outstanding (decided from the tracker's slot fields in flops), the sync is
+acknowledged at once. Otherwise it takes the slot's issue count as its
+snapshot and waits in the four-entry sync table. A sync is offered to T0 only
+when a table entry is free, and it therefore does not stall at T3.
+
+A waiting sync is acknowledged when its slot's completion count is at least
+its snapshot. The test is made when the sync is inserted (with a completion
+of that cycle bypassed into it) and at every update of its slot. Because
+completions arrive in any order, a write issued after the sync may complete
+before an older one. When a completing write is younger than a waiting sync
+of its slot (by its tracker index), that sync's snapshot is incremented too,
+so that only writes older than the sync can satisfy it.
+
+The counters bypass issue after issue, snapshot after issue, and completion
+after completion on one slot, so that back-to-back events of one slot do not
+read a stale count. A counter update takes one cycle.
+
+The acknowledge path from the port is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - ``egr_bvalid`` and ``egr_bready`` high, and the B enters the input
+       flops
+   * - 1
+     - tracker match on the ID, entry marked done, completion registered with
+       its slot and index
+   * - 2
+     - CNT1 read of the slot
+   * - 3
+     - increment, bypass, write back and compare with the waiting syncs
+   * - 4
+     - ``inv_ack_valid`` high with the sync's tag
+
+Four cycles meet the bound of six. The bound holds without contention, which
+here means no other acknowledge due in the same or an earlier cycle and not
+yet sent. The acknowledge port sends one tag a cycle, and waiting
+acknowledges stay in the sync table. Older writes of other VMs no longer
+delay a sync, because completions are no longer counted in tracker order.
+
+Software rules
+--------------
+
+Software must sync a VMID before its slot is given to another VMID, and every
+context of one VMID must carry the same slot. The block cannot check either
+rule, and breaking them makes syncs of the VMIDs involved meaningless.
+
+Registers
+=========
+
+The ring node runs on ``clk_ring``. It passes every flit with one register
+stage, and it answers the requests that carry its node ID. The registers live
+on ``clk_core`` and are reached through a four-phase request and acknowledge
+handshake, with two-flop synchronizers on the request and the acknowledge and
+the payload held stable while the request is high. The registers hold the
+enable, status, stream table base and size, the context invalidation, the
+first fault record and a fault count, the SEC-DED counters and the SEC-DED
+error injection that lets a test prove correction from the ports. The map is
+in *smmu_write interface*, section Registers.
+
+A context invalidation written over the ring goes into the pipeline at T0 as
+a register operation, and the ring access completes only when it reaches T3.
+While it is in flight, other requests for the node are answered BUSY.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk_core``
+     - 1.25 ns
+     - everything except the ring node
+   * - ``clk_ring``
+     - 5 ns, asynchronous
+     - ring node and the ring half of the register handshake
+   * - both, in shift
+     - 10 ns
+     - scan chains
+
+The only crossings are the register handshake (request into ``clk_core``,
+acknowledge into ``clk_ring``) and the two reset states. Each goes through a
+two-flop synchronizer, and the payload in each direction is qualified by the
+synchronized request or acknowledge. Every path between the two clocks is
+bounded to 1.25 ns of data path and has no hold check.
+
+Both resets are synchronous and active low, and each clears only its own
+domain. ``rst_core_n`` also resets the four core-clock links, because it is
+their ARESETn, so the root-port controller and the interconnect reset their
+side of those links with the core. Without that, a core reset in mid-traffic
+would leave half-sent bursts and late responses that no one could tell from
+new traffic.
+
+After ``rst_core_n`` rises, the translation unit clears all 256 TLB sets and
+the sync unit clears both counter macros, one row a cycle. The core reports
+ready when both have finished, about 260 cycles later. Until then no core port
+accepts a transfer and ring accesses to core registers are answered
+UNAVAILABLE. Pending syncs are dropped with the reset and get no
+acknowledge.
+
+A ring reset clears only the ring node, and the core keeps translating. Each
+domain's reset state is synchronized into the other. After a ring reset the
+core half of the handshake reports idle only once the operation it had
+accepted (a context invalidation in the pipeline) has retired, and that
+operation's acknowledge is suppressed. The ring half raises no request until
+it sees the core half idle, and its payload flops have no reset, so they hold
+their value until then. A request still raised when the core leaves reset is
+ignored until it falls. Without these rules an old acknowledge could complete
+the first access after a ring reset with stale data.
+
+Test modes
+==========
+
+The block has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1 and both clocks run at 100 MHz.
+
+Full scan uses SDFH flops, swapped in after the floorplan and stitched by
+location after the first global placement. There are 16 chains on
+``clk_core`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``clk_ring``
+(bit 16). No chain mixes the two clocks, so no lockup latches are needed. In
+test mode the macros' chip enables are held off, and the clock gates pass the
+clock through their test enable, which is ``scan_en``.
+
+Clock gates sit on the wide data registers: the pairing register, the held
+half row, the decode output, the W output bank entries, the AW queue entries
+and the tracker payload.
+
+Protocol model
+==============
+
+The Murphi models in model/ check the message protocol and the counter
+pipeline, and their findings are listed in this section.
+
+Sizing
+======
+
+``TRACKER_DEPTH`` moves the cell count more than any other parameter (each
+entry brings its payload, its ID and slot compares and a write command queue
+entry). 64 entries are planned, and any depth from 48 to 96 is accepted. The
+RTL works at any depth in that range, including depths that are not powers of
+two.
+
+The depth is set once from synthesis, to come nearest 50,000 logic cells:
+
+1. Synthesize at 64 and at 96 and read the logic cell counts N64 and N96.
+2. The cost of one entry is s = (N96 - N64) / 32.
+3. The depth is 64 + (50,000 - N64) / s, rounded to the nearest multiple of 8
+   and held within 48 to 96.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - N64, logic cells at depth 64
+     - to be measured
+   * - N96, logic cells at depth 96
+     - to be measured
+   * - s, cells an entry
+     - to be measured
+   * - chosen ``TRACKER_DEPTH``
+     - to be measured
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macros add up to 13,148 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - Macros
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_64x256 (DB0 to DB4)
+     - 33.25 x 46.8
+     - 5
+     - 7,780.5
+   * - fakeram7_256x256 (TLB)
+     - 33.25 x 84.0
+     - 1
+     - 2,793.0
+   * - fakeram_256x128 (CTX)
+     - 16.72 x 84.0
+     - 1
+     - 1,404.5
+   * - fakeram_256x64 (WC)
+     - 16.72 x 42.0
+     - 1
+     - 702.2
+   * - fakeregfile_64x64 (CNT0, CNT1)
+     - 8.36 x 28.0
+     - 2
+     - 468.2
+
+The planning figure for the cells is 7,500 um2 (50,000 cells at an average of
+0.15 um2). At 53% starting utilization the core needs
+(7,500 + 13,148) / 0.53 = 38,960 um2. A rectangle twice as tall as wide gives
+W = sqrt(38,960 / 2) = 139.6 um. The width is taken in steps of 1.08 um, which
+keeps both core edges on the row and site grids, so the core is
+140.4 x 280.8 um (39,424 um2) and the utilization 20,648 / 39,424 = 52.4%.
+The die adds 1.08 um on the west and east sides and 2.16 um on the south and
+north for the pins, so it is 142.56 x 285.12 um, again exactly 2:1. The
+coordinates below are in the core.
+
+The floorplan script reads the cell area of the netlist it is given, so the
+outline follows every synthesis with W = sqrt((A_cells + 13,148) / 1.06). The
+cell area may well come out above the planning figure, because the block
+holds about 15,000 flops (the W bank, the held half row, the pairing and
+pipeline registers, the AW queues and the tracker), and an SDFHx1 takes
+0.36 um2. Every 1,000 um2 more of cells widens the core by about 3.3 um
+(9,000 um2 of cells gives about 144.5 x 289 um). The outline is frozen with
+the RTL.
+
+Hold repair adds 2,000 to 4,000 buffers after the clock tree (see Timing
+budgets), about 150 to 300 um2, which raises the utilization by at most
+0.8 points.
+
+Placement
+---------
+
+The macro columns are placed from the plan's positions for a 140 um core and
+scaled with the width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Region
+     - Place (x, y in um)
+     - Contents
+   * - West band
+     - x 0 to 32, full height
+     - ingress registers by their pins, AW queue, encoder, pairing register,
+       buffer read, held half row, decoder
+   * - DB column
+     - x 32.1 to 65.3, y 23.4 to 257.4, R0
+     - DB0 to DB4 stacked flush (5 x 46.8 = 234 um), pins facing west
+   * - Second column
+     - x 66.9 to 100.1, MY
+     - TLB at y 196.8 to 280.8, CTX at y 112.8 to 196.8, WC at y 70.8 to
+       112.8, pins facing east. CTX and WC sit against the east side of the
+       column.
+   * - Counters
+     - x 66.9 to 75.2, y 0 to 56, MY
+     - CNT0 at y 0 to 28 and CNT1 above it, under the second column and
+       14.8 um below WC, pins facing east
+   * - North-east
+     - x 100 to 140, y 70 to 280
+     - translation pipeline, context fill, walker, read master and message
+       registers
+   * - South-east
+     - x 76 to 140, y 0 to 70
+     - sync table, tracker, egress AW queue, B handling
+   * - East strip
+     - x 128 to 140, full height
+     - W output bank, next-beat and output registers
+   * - South of the DB column
+     - x 32 to 66, y 0 to 23
+     - ring node and registers, next to the ring pins
+
+The DB column is centred: (280.8 - 234) / 2 = 23.4 um below and above it.
+The second column is 84 + 84 + 42 = 210 um tall and flush with the north edge,
+so it ends at y 70.8 and leaves the south-east corner to the counters and the
+tracker. Macros keep an M4 pin face, so only R0, MY, MX and R180 are used, and
+every macro sits on the M4 track grid in y so that stacked macros keep their
+pins on tracks. Each macro has a 2 um halo and sits flush with a core edge or
+at least 14 um from one, so that short rows beside it still get taps. The
+1.5 um gap between the two columns lies inside their halos and holds no
+cells, and the 14.8 um between CNT1 and WC leaves full rows with taps.
+
+Pins
+----
+
+Pins on the west and east edges alternate between the horizontal layers M4
+and M6, and pins on the south edge between M5 and M7. Each group is spread
+evenly over its span, in the order of the table from south to north (west to
+east on the south edge). The data pins run in codeword order (64 data bits
+and their 8 strobes at a time), with the valid, ready and last pins in the
+middle, so that each codeword meets its slice of the buffer column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 32 18 18 22
+
+   * - Edge
+     - Group
+     - Pins
+     - Span (um)
+     - Average pitch (um)
+   * - west
+     - ``ing_b``
+     - 12
+     - 1 to 23.4
+     - 1.87
+   * - west
+     - ``ing_w``, along the DB column
+     - 579
+     - 23.4 to 257.4
+     - 0.404
+   * - west
+     - ``ing_aw``
+     - 110
+     - 257.4 to 279.8
+     - 0.204
+   * - east
+     - ``egr_b``, ``egr_aw``, ``egr_w``, ``inv``, ``rdm``
+     - 12 + 78 + 579 + 65 + 190 = 924
+     - 1 to 279.8
+     - 0.302
+   * - south
+     - ring (102) over the western 40% of the edge, then ``clk_ring``,
+       ``rst_ring_n`` and
+       chain 16, then ``clk_core``, ``rst_core_n``, ``test_mode`` and
+       ``scan_en`` at the middle, and one scan pair for each sixteenth of
+       the width
+     - 142
+     - 1 to 139.4
+     - at least 0.288
+
+The west edge carries 701 pins and the east edge 924, at average pitches of
+234 / 579 = 0.40 um and 278.8 / 924 = 0.30 um. Each layer then holds a pin
+every 0.6 um or more on the east edge, which is 12 M4 tracks or 9 M6 tracks.
+The tightest group, ``ing_aw``, puts a pin on each layer every 0.41 um.
+
+Routing over the macros
+-----------------------
+
+The macros block M1 to M4. Over a macro M5 and M7 are vertical, so east-west
+signals can cross the macro columns only on M6 (pitch 0.064 um). The crossing
+carries the decoded beats (577 bits with valid and poison), the credits, the
+AW queue head into the pipeline, the write commands and drop reports, and
+the configuration and fault fields, about 800 wires in all.
+
+The DB column is 234 um tall, which is 234 / 0.064 = 3,656 M6 tracks. Via
+stacks from the M9 straps land on the macros' M4 supply bars, which
+alternate between VDD and VSS every 0.384 um. A long M6 wire passes both
+nets' straps, so at every bar about two tracks are lost, one track in three.
+That leaves about 2,440 free tracks over the DB column, three times the 800
+wires. Over standard cells the stacks down to every rail cost about the same
+share, which still leaves room for the short runs between the second column
+and the east strip.
+
+Power
+-----
+
+Power uses the M1 rails with M2 followpins, and straps only on M8 and M9.
+The straps on both layers are 1.6 um wide, in VDD and VSS pairs at a 10.8 um
+pitch (the two nets 3.8 um apart). The M9 straps run the full height to the
+die edge and are the block's supply pins. Via stacks with cuts at a 0.114 um
+pitch go from each M9 strap down to every rail it crosses and to every
+macro supply bar of its net beneath it.
+
+Every macro must have at least one VDD and one VSS strap over it. The DB,
+TLB, CTX and WC macros are 16.7 um wide or more and always do. CNT0 and
+CNT1 are 8.36 um wide, less than the 9.2 um between two VDD straps, so the
+floorplan check confirms it for them. At x 66.9 the straps at x 66.8 to 68.4
+and x 72.2 to 73.8, one of each net, cross them.
+
+The static drop is held to 3% a rail at the typical corner (0.7 V), which is
+21 mV. Because the M9 pins run the full height, the drop is what lies between
+M9 and the loads. The estimate below uses the kit's layer and via
+resistances (about 70, 46 and 20 ohm/um for minimum M1, M2 and M4 wires, so
+5.1 ohm/um for a 0.096 um supply bar, and 46 ohm for a single-cut stack from
+M9 to M4), 4 mW in each macro and 20 mW in the cells (an estimate, to be
+replaced by the measured workload power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Place
+     - Arithmetic
+     - Drop
+   * - CNT0 or CNT1
+     - 4 mW / 0.7 V = 5.7 mA over 19 VDD bars, 0.30 mA a bar. The stack
+       (about 13 cuts, 3.6 ohm) drops 1.1 mV, and the bar, fed at its west
+       end, carries the current 6.8 um east: 0.30 mA x 5.1 ohm/um x 6.8 um / 2
+       = 5.2 mV
+     - 6.3 mV
+   * - DB macro
+     - 5.7 mA over 62 VDD bars and three straps. A bar carries 2.8 uA/um, and
+       its 7.7 um end beyond the last strap drops 2.8 uA x 5.1 x 7.7 x 7.7 / 2
+     - 0.5 mV
+   * - cell rows
+     - 28.6 mA over 26,000 um2 gives 0.59 uA for each um of VDD rail. A
+       10.8 um rail segment fed at both ends (27.8 ohm/um for M1 and M2 in
+       parallel) drops 0.59 uA x 27.8 x 10.8 x 10.8 / 8 = 0.24 mV, and its
+       stack a little more
+     - 0.3 mV
+
+The worst point, at the register files, is about 6 mV, under a third of the
+limit (estimate). The 4 mW in so small a macro, fed from one strap near its
+west side, is what sets it. In the chip the top level's own drop up to our M9
+pins adds to ours, as *smmu_write integration notes*, section Power,
+explains.
+
+Clock tree
+----------
+
+The ``clk_core`` tree starts at the middle of the south edge and reaches
+about 15,000 flops and the ten macros across 140 x 280 um. The port budgets
+count from the mean clock arrival at the registers, so insertion delay costs
+them nothing, but the registers on port paths must stay within the sign-off
+skew window (5% of the period or 30 ps at ASAP7). The tree is therefore
+built with a 30 ps skew bound, and the east strip, where every egress
+register sits, is treated as one group. ``clk_ring`` drives about 200 flops in
+the ring node region.
+
+Timing budgets
+==============
+
+At SS (0.63 V, 100 C) a core cycle is 1,250 ps. The budgets follow from the
+kit's SS tables. An SDFHx1 has a clock-to-output of about 100 ps and a setup
+of about 35 ps, a simple gate level costs about 50 ps and an XOR2 level
+about 65 ps at realistic slews and loads, and OCV adds 5% to the path.
+
+* Between flops there are (1,250 - 40 uncertainty - 100 - 35) / 1.05 =
+  1,024 ps, so about 1,020 ps of logic and wire.
+* After a macro there are (1,250 - 40 - 240 - 35) / 1.05 = 890 ps
+  (estimate). The SRAM clock-to-output is 218 ps, or 240 ps with the 10%
+  derate on instances that have only a typical view.
+* Before a macro there are (1,250 - 40 - 100 - 55) / 1.05 = 1,005 ps
+  (estimate), because its setup is 50 ps, or 55 ps derated.
+
+Port budgets
+------------
+
+Inside the block a port path has the period minus the outside delay minus the
+40 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Ports
+     - Outside
+     - Inside
+     - Plan
+   * - ``egr_*`` outputs
+     - 812 ps
+     - 398 ps
+     - a flop at the pin, leaving (398 - 100) / 1.05 = 284 ps of wire and
+       output buffer
+   * - ``egr_*`` inputs
+     - 812 ps
+     - 398 ps
+     - only into flops or clock-gate enables, leaving (398 - 35) / 1.05 =
+       346 ps
+   * - ``ing_*``
+     - 500 ps
+     - 710 ps
+     - registered at the west edge, readies from flops
+   * - ``rdm_*``, ``inv_*``
+     - 560 ps
+     - 650 ps
+     - registered at the east edge
+   * - ``ring_*``, ``rst_ring_n``, scan pins of chain 16
+     - 2,500 ps
+     - 2,460 ps
+     - registered in the ring node
+   * - ``rst_core_n``, ``test_mode``, ``scan_en``, scan pins of chains 0
+       to 15
+     - 625 ps
+     - 585 ps
+     - registered or static
+   * - every port in shift
+     - 5,000 ps
+     - 4,960 ps
+     - 10 ns period
+
+The tightest paths
+------------------
+
+Each line gives the launch, the logic and wire (times 1.05 for OCV), setup
+and uncertainty, and the slack in a 1,250 ps cycle. All are estimates until
+placed timing replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Path
+     - Arithmetic
+     - Slack
+   * - Buffer read and SEC-DED correct
+     - 240 SRAM + 1.05 x (20 wire + 50 beat select + 5 x 65 syndrome + 50
+       fanout + 3 x 50 locate + 65 correct + 30 wire) + 35 + 40 = 1,040 ps
+     - 210 ps
+   * - ``egr_wready`` to the clock-gate enables of the output and next-beat
+       registers
+     - 1.05 x (40 input buffer + 60 buffers along the strip + 20 wire) + 40
+       gate setup + 60 for the gate's earlier clock = 226 ps against 398 ps
+     - 172 ps
+   * - TLB hit
+     - 240 SRAM + 1.05 x (20 + 65 tag XOR + 6 x 50 for the 52-bit AND + 50
+       way decision + 50 select fanout + 50 way mux + 30) + 35 + 40 = 908 ps
+     - 342 ps
+   * - Counter update
+     - 240 register file + 1.05 x (20 + 50 bypass + 6 x 50 carry + 65 sum
+       XOR + 30) + 55 + 40 = 823 ps
+     - 427 ps
+   * - Sync compare
+     - 240 + 1.05 x (50 bypass + 7 x 50 for the 64-bit compare + 50 + 30)
+       + 35 + 40 = 819 ps
+     - 431 ps
+   * - ``egr_*`` output
+     - 100 clock-to-output + 1.05 x (10 wire + 45 output buffer) = 158 ps
+       against 398 ps
+     - 240 ps
+
+The buffer read is the tightest core path. The ready path would be the
+tightest port path if the ready drove the 1,160 load muxes of the output and
+next-beat registers directly, through a tree of three levels (about 340 ps of
+the 398). Through the clock gates it has room to spare, but the gate's clock
+arrives ahead of the leaf flops' by the gated subtree's latency (about 60 ps,
+estimate), and that lead comes off the budget.
+
+Banning the AND-OR and OR-AND gates with a three-input group deepens the
+52-bit tag compare and the 64-bit counter compare by about one level each.
+The estimates above already count 2-input trees.
+
+Hold at the macros
+------------------
+
+Every macro input needs 50 ps of hold at every corner (55 ps with the 10%
+derate), and the restricted library keeps no hold cell, only BUFx2 and larger.
+The macros have 2,094 input pins, of which 2,084 are not clocks (5 x 265 + 267
++ 139 + 75 + 2 x 144). At FF a flop beside the macro delivers its data about
+40 ps after the clock (SDFHx1 clock-to-output, early derate), against 55 + 8 =
+63 ps needed, so a short path lacks about 23 ps. A BUFx2 gives about 18 ps at
+FF, so each such input needs one or two buffers, which makes 2,084 to 4,168
+cells, or 150 to 300 um2 at 0.073 um2 each (an estimate, since the 50 ps comes
+from the macros' typical view). The count after the clock tree goes into the
+run record.
