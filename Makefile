@@ -1,0 +1,60 @@
+# smmu_write build
+#
+# Every result is rebuilt from committed files into build/. A stage is redone
+# when the content of its inputs changes (stamps hold a hash of the inputs).
+
+TOP := smmu_write
+BUILD := build
+TRACKER_DEPTH ?= 48
+THREADS ?= 8
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all rtl lint bench lib check-banned test synth floorplan place route signoff model clean help FORCE
+
+all: place
+
+# A stamp file is rewritten only when the hash of its inputs (files, then the
+# settings given) changes, so make's dates follow content, not checkouts.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# Restricted cell library
+KIT := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(BUILD)/lib
+LIB_SOURCES := flow/restrict_lib.py \
+	$(sort $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_2*.lib*)) \
+	$(sort $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+
+$(LIB_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(LIB_SOURCES))
+
+$(LIB_DIR)/removed.txt: $(LIB_DIR)/inputs.sha
+	python3 flow/restrict_lib.py --platform $(KIT) --out $(LIB_DIR)
+
+lib: $(LIB_DIR)/removed.txt
+
+# No stage's netlist or layout may hold a removed cell; stages add theirs to
+# BANNED_CHECKED.
+BANNED_CHECKED = $(SYNTH_NETLIST)
+
+check-banned: lib
+	python3 checks/banned_cells.py $(BANNED_CHECKED)
+
+# The project's own tests
+test: lib
+	python3 -m unittest discover -s tests -p 'test_*.py'
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tb/bench.mk
+-include checks/checks.mk
+
+clean:
+	rm -rf $(BUILD)/*
