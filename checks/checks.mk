@@ -1,0 +1,41 @@
+# The project's own checks: four-state run, SLVT share and scan shift
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_MODELS := $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
+KIT_VERILOG := $(KIT)/verilog/stdcell
+
+.PHONY: check-four-state check-slvt check-scan checks
+
+# RTL, then the last stitched netlist
+FOUR_STATE_RTL ?= $(RTL_FILES)
+FOUR_STATE_NETLIST ?= $(PLACED_NETLIST)
+
+check-four-state: $(FOUR_STATE_NETLIST)
+	python3 checks/four_state_sim --simulator "$(CHECK_SIMULATOR)" \
+		--netlist-simulator "$(CHECK_NETLIST_SIMULATOR)" --kit-verilog $(KIT_VERILOG) \
+		--rtl $(FOUR_STATE_RTL) --models $(CHECK_MODELS) \
+		$(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) --out $(CHECKS_DIR)/four_state
+
+# share of SLVT cells in the last layout
+SLVT_DESIGN ?= $(PLACED_DEF)
+
+check-slvt: $(SLVT_DESIGN)
+	python3 checks/slvt_share.py $(SLVT_DESIGN)
+
+# 16 chains on clk_core and one on clk_ring, shifted at 100 MHz
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= 17
+SCAN_RING_CHAINS ?= 16
+
+check-scan: $(SCAN_NETLIST)
+	python3 checks/scan_shift_sim --simulator "$(CHECK_NETLIST_SIMULATOR)" --netlist $(SCAN_NETLIST) \
+		--chains $(SCAN_CHAINS) --ring-chains $(SCAN_RING_CHAINS) --kit-verilog $(KIT_VERILOG) --models $(CHECK_MODELS) \
+		--out $(CHECKS_DIR)/scan
+
+# every own check, a failure passing only while signoff/pending lists it
+OWN_CHECKS := four_state_sim slvt_share scan_shift_sim
+
+checks:
+	@status=0; for key in $(OWN_CHECKS); do \
+		sh checks/run_own_check.sh $$key || status=1; \
+	done; exit $$status

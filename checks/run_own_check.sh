@@ -1,0 +1,54 @@
+#!/bin/sh
+# Run one of the project's own checks by its key in signoff/pending
+#
+# Usage: checks/run_own_check.sh KEY [MAKE ARGUMENTS]
+# A failed check passes as OPEN only while signoff/pending has a row for its
+# key with a figure and cause. Our keys have no colon, unlike the sign-off
+# command's. A row left under a passing check fails, as the command's do.
+
+key=$1
+if [ -z "$key" ]; then
+  echo "usage: $0 KEY [VARIABLE=VALUE ...]" >&2
+  exit 2
+fi
+shift
+
+case $key in
+  four_state_sim) target=check-four-state ;;
+  slvt_share) target=check-slvt ;;
+  scan_shift_sim) target=check-scan ;;
+  *)
+    echo "$key: FAIL, no such check of the project" >&2
+    exit 1
+    ;;
+esac
+
+pending=${PENDING:-signoff/pending}
+row=""
+if [ -f "$pending" ]; then
+  row=$(awk -v key="$key" '$1 == key { print; exit }' "$pending")
+fi
+
+make --no-print-directory "$target" "$@"
+status=$?
+
+if [ $status -eq 0 ]; then
+  if [ -n "$row" ]; then
+    echo "$key: FAIL, the check passes but $pending still lists it: $row"
+    exit 1
+  fi
+  echo "$key: PASS"
+  exit 0
+fi
+
+reason=$(printf '%s\n' "$row" | sed -e "s/^[[:space:]]*$key[[:space:]]*//")
+if [ -n "$row" ] && [ -n "$reason" ]; then
+  echo "$key: OPEN  $reason"
+  exit 0
+fi
+if [ -n "$row" ]; then
+  echo "$key: FAIL, its row in $pending gives no figure or cause"
+else
+  echo "$key: FAIL"
+fi
+exit 1
