@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+"""Holds a placed DEF and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+UTILIZATION = 0.53
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 2.0
+HALO = 2.0
+EDGE_CLEARANCE = 14.0
+SITE_WIDTH = 0.054
+PIN_TRACK = 0.048
+ORIENTATIONS = {'N': 'R0', 'FN': 'MY', 'FS': 'MX', 'S': 'R180'}
+SIDES = [('ing_', 'west'), ('egr_', 'east'), ('rdm_', 'east'), ('inv_', 'east'),
+         ('ring_', 'south'), ('clk_', 'south'), ('rst_', 'south'), ('scan_', 'south'),
+         ('test_mode', 'south')]
+HORIZONTAL = {'M2', 'M4', 'M6', 'M8'}
+CHAINS = {'clk_core': 16, 'clk_ring': 1}
+PASS_THROUGH = {'A': 'Y', 'CLK': 'GCLK'}
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    blocks = set()
+    for path in paths:
+        macro = None
+        for line in open(path):
+            fields = line.split()
+            if fields[:1] == ['MACRO']:
+                macro = fields[1]
+            elif macro and fields[:1] == ['SIZE']:
+                sizes[macro] = (float(fields[1]), float(fields[3]))
+            elif macro and fields[:2] == ['CLASS', 'BLOCK']:
+                blocks.add(macro)
+    return sizes, blocks
+
+
+def statements(path, section):
+    """Yields the statements of one DEF section, each as a list of tokens."""
+    inside = False
+    current = []
+    for line in open(path):
+        if not inside:
+            inside = line.startswith(section + ' ')
+            continue
+        if line.startswith('END ' + section):
+            return
+        current += line.split()
+        if current and current[-1] == ';':
+            yield current
+            current = []
+
+
+def read_def(path):
+    design = dict(components={}, pins={}, nets={}, special=[], rows=[])
+    for line in open(path):
+        if line.startswith('UNITS DISTANCE MICRONS'):
+            design['dbu'] = float(line.split()[3])
+        elif line.startswith('DIEAREA'):
+            numbers = [float(value) for value in re.findall(r'-?\d+', line)]
+            design['die'] = numbers[:4]
+        elif line.startswith('ROW '):
+            fields = line.split()
+            x, y, count, step = float(fields[3]), float(fields[4]), int(fields[7]), float(fields[11])
+            design['rows'].append((x, y, x + count * step))
+        elif line.startswith('COMPONENTS'):
+            break
+    for tokens in statements(path, 'COMPONENTS'):
+        name, master = tokens[1], tokens[2]
+        entry = dict(master=master, halo=None, location=None, orient=None)
+        for index, token in enumerate(tokens):
+            if token in ('PLACED', 'FIXED'):
+                entry['location'] = (float(tokens[index + 2]), float(tokens[index + 3]))
+                entry['orient'] = tokens[index + 5]
+            elif token == 'HALO':
+                entry['halo'] = [float(value) for value in tokens[index + 1:index + 5]]
+        design['components'][name] = entry
+    for tokens in statements(path, 'PINS'):
+        layers = [tokens[index + 1] for index, token in enumerate(tokens) if token == 'LAYER']
+        location = None
+        for index, token in enumerate(tokens):
+            if token in ('PLACED', 'FIXED'):
+                location = (float(tokens[index + 2]), float(tokens[index + 3]))
+        design['pins'][tokens[1]] = dict(layers=layers, location=location)
+    for tokens in statements(path, 'NETS'):
+        text = ' '.join(tokens)
+        design['nets'][tokens[1]] = re.findall(r'\( (\S+) (\S+) \)', text)
+    for tokens in statements(path, 'SPECIALNETS'):
+        text = ' '.join(tokens)
+        for layer, width, shape, rest in re.findall(
+                r'(?:ROUTED|NEW) (\S+) (\d+) \+ SHAPE (\S+) ((?:\( [^)]* \) ?)+)', text):
+            points = re.findall(r'\( (\S+) (\S+) \)', rest)
+            if len(points) == 2:
+                design['special'].append((tokens[1], layer, float(width), shape, points))
+    return design
+
+
+def edge_of(location, die):
+    x, y = location
+    distances = {'west': x - die[0], 'east': die[2] - x, 'south': y - die[1], 'north': die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def trace_nets(design):
+    """Index of each instance pin to its net, and of each net to its members."""
+    net_of = {}
+    for net, members in design['nets'].items():
+        for inst, pin in members:
+            net_of[(inst, pin)] = net
+    return net_of
+
+
+def clock_root(design, net_of, inst, limit=40):
+    net = net_of.get((inst, 'CLK'))
+    for _ in range(limit):
+        if net is None:
+            return None
+        members = design['nets'][net]
+        ports = [pin for inst_name, pin in members if inst_name == 'PIN']
+        if ports:
+            return ports[0]
+        drivers = [(name, pin) for name, pin in members if pin in PASS_THROUGH.values() or pin == 'QN']
+        if not drivers:
+            return None
+        name, pin = drivers[0]
+        source = {value: key for key, value in PASS_THROUGH.items()}.get(pin)
+        net = net_of.get((name, source)) if source else None
+    return None
+
+
+def next_in_chain(design, net_of, net):
+    """Scan inputs and ports reached from a net through buffers alone."""
+    found = []
+    pending = [net]
+    while pending:
+        for inst, pin in design['nets'].get(pending.pop(), []):
+            if inst == 'PIN':
+                found.append(('PIN', pin))
+            elif pin == 'SI':
+                found.append((inst, pin))
+            elif pin == 'A' and re.match(r'BUF', design['components'][inst]['master']):
+                output = net_of.get((inst, 'Y'))
+                if output:
+                    pending.append(output)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('placed_def')
+    parser.add_argument('--floorplan-def', help='DEF of the floorplan stage, for the starting utilization')
+    parser.add_argument('--lef', nargs='*', default=os.environ.get('LEF_FILES', '').split())
+    parser.add_argument('--flow-dir', default=os.path.join(os.path.dirname(__file__), '..', 'flow'))
+    args = parser.parse_args()
+    faults = []
+    sizes, blocks = read_lef_sizes(args.lef)
+    design = read_def(args.placed_def)
+    unknown = {entry['master'] for entry in design['components'].values()} - set(sizes)
+    if unknown:
+        faults.append('%d masters without a LEF, such as %s' % (len(unknown), sorted(unknown)[0]))
+    dbu = design['dbu']
+    die = [value / dbu for value in design['die']]
+
+    # outline and core
+    core = [min(row[0] for row in design['rows']) / dbu, min(row[1] for row in design['rows']) / dbu,
+            max(row[2] for row in design['rows']) / dbu, max(row[1] for row in design['rows']) / dbu + 0.27]
+    for name, box in (('die', die), ('core', core)):
+        ratio = (box[3] - box[1]) / (box[2] - box[0])
+        if abs(ratio - ASPECT) > 0.01:
+            faults.append('%s is %.3f times as tall as wide, not %.1f' % (name, ratio, ASPECT))
+
+    # starting utilization, cells and macros over the core
+    start = read_def(args.floorplan_def) if args.floorplan_def else design
+    area = 0.0
+    for entry in start['components'].values():
+        if entry['master'].startswith('TAPCELL'):
+            continue
+        width, height = sizes.get(entry['master'], (0.0, 0.0))
+        area += width * height
+    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
+    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append('starting utilization %.1f%%, not %.0f%% +-1' % (100 * utilization, 100 * UTILIZATION))
+
+    # macros: orientation, core, overlap, halo and clearance to the core edges
+    macros = {}
+    for name, entry in design['components'].items():
+        if entry['master'] not in blocks:
+            continue
+        width, height = sizes[entry['master']]
+        if entry['orient'] in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        x, y = entry['location'][0] / dbu, entry['location'][1] / dbu
+        macros[name] = (x, y, x + width, y + height)
+        if entry['orient'] not in ORIENTATIONS:
+            faults.append('macro %s in orientation %s' % (name, entry['orient']))
+        if entry['halo'] is None or min(entry['halo']) / dbu < HALO - 1e-3:
+            faults.append('macro %s has no %.0f um halo' % (name, HALO))
+        if x < core[0] - 1e-3 or y < core[1] - 1e-3 or x + width > core[2] + 1e-3 or y + height > core[3] + 1e-3:
+            faults.append('macro %s lies outside the core' % name)
+        off_x = (x - core[0]) / SITE_WIDTH
+        if abs(off_x - round(off_x)) > 1e-3 or abs(y / PIN_TRACK - round(y / PIN_TRACK)) > 1e-3:
+            faults.append('macro %s is off the site and M4 track grid' % name)
+        for gap in (x - core[0], y - core[1], core[2] - x - width, core[3] - y - height):
+            if 0.05 < gap < EDGE_CLEARANCE:
+                faults.append('macro %s stands %.2f um from a core edge' % (name, gap))
+    names = sorted(macros)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = macros[first], macros[second]
+            if a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3:
+                faults.append('macros %s and %s overlap' % (first, second))
+    for name, entry in design['components'].items():
+        if entry['master'] in blocks or entry['location'] is None:
+            continue
+        x, y = entry['location'][0] / dbu, entry['location'][1] / dbu
+        for macro, box in macros.items():
+            if box[0] - HALO < x + 1e-3 < box[2] + HALO and box[1] - HALO < y + 1e-3 < box[3] + HALO:
+                faults.append('cell %s inside the halo of %s' % (name, macro))
+                break
+
+    # pins by prefix and edge, on layers of the edge's direction
+    for name, pin in design['pins'].items():
+        if name in ('VDD', 'VSS'):
+            if set(pin['layers']) != {'M9'}:
+                faults.append('supply pin %s on %s' % (name, ' '.join(sorted(set(pin['layers'])))))
+            continue
+        wanted = [side for prefix, side in SIDES if name.startswith(prefix)]
+        if not wanted or pin['location'] is None:
+            faults.append('pin %s has no edge' % name)
+            continue
+        edge = edge_of([value / dbu for value in pin['location']], die)
+        if edge != wanted[0]:
+            faults.append('pin %s on the %s edge, not the %s' % (name, edge, wanted[0]))
+        layer = pin['layers'][0]
+        if (edge in ('west', 'east')) != (layer in HORIZONTAL) or int(layer[1:]) > 7:
+            faults.append('pin %s on %s at the %s edge' % (name, layer, edge))
+
+    # supply straps on M8 and M9 only, rails on M1 and M2
+    for net, layer, width, shape, points in design['special']:
+        if shape == 'STRIPE' and layer not in ('M8', 'M9'):
+            faults.append('supply strap of %s on %s' % (net, layer))
+        if shape == 'FOLLOWPIN' and layer not in ('M1', 'M2'):
+            faults.append('supply rail of %s on %s' % (net, layer))
+    for name, box in macros.items():
+        over = {net for net, layer, width, shape, points in design['special']
+                if layer == 'M9' and box[0] * dbu + width / 2 <= float(points[0][0]) <= box[2] * dbu - width / 2}
+        if over != {'VDD', 'VSS'}:
+            faults.append('macro %s lacks an M9 strap of %s' % (name, ' '.join(sorted({'VDD', 'VSS'} - over))))
+
+    # routing layers of the flow
+    settings = ' '.join(open(path).read() for path in glob.glob(os.path.join(args.flow_dir, '*.tcl')))
+    if not re.search(r'set_routing_layers -signal M2-M7\b', settings):
+        faults.append('the flow does not route signals on M2 to M7')
+    for layer in re.findall(r'add_pdn_stripe .*-layer (M\d)', settings):
+        if layer not in ('M1', 'M2', 'M8', 'M9'):
+            faults.append('the flow draws supply straps on %s' % layer)
+
+    # scan chains: count, clock and coverage
+    net_of = trace_nets(design)
+    port_net = {pin: net for (inst, pin), net in net_of.items() if inst == 'PIN'}
+    scan_flops = {name for name, entry in design['components'].items() if entry['master'].startswith('SDF')}
+    chained = set()
+    chains = {}
+    for port, pin in design['pins'].items():
+        match = re.match(r'scan_in\[(\d+)\]$', port)
+        if not match:
+            continue
+        index = int(match.group(1))
+        members = []
+        net = port_net.get(port)
+        while True:
+            reached = next_in_chain(design, net_of, net) if net else []
+            scan_inputs = [inst for inst, pin in reached if pin == 'SI']
+            if len(scan_inputs) != 1:
+                break
+            members.append(scan_inputs[0])
+            net = net_of.get((scan_inputs[0], 'QN'))
+            if net is None or len(members) > len(scan_flops):
+                break
+        ends = [pin for inst, pin in next_in_chain(design, net_of, net) if inst == 'PIN'] if net else []
+        if members and 'scan_out[%d]' % index not in ends:
+            faults.append('chain %d does not end at scan_out[%d]' % (index, index))
+        clocks = {clock_root(design, net_of, inst) for inst in members}
+        if len(clocks) > 1:
+            faults.append('chain %d mixes clocks %s' % (index, ' '.join(sorted(map(str, clocks)))))
+        elif members:
+            chains.setdefault(clocks.pop(), []).append(len(members))
+        chained.update(members)
+    for clock, count in CHAINS.items():
+        if len(chains.get(clock, [])) != count:
+            faults.append('%d chains on %s, not %d' % (len(chains.get(clock, [])), clock, count))
+    if scan_flops - chained:
+        faults.append('%d scan flops in no chain' % len(scan_flops - chained))
+
+    for fault in faults[:50]:
+        print('FAIL', fault)
+    summary = 'die %.2f x %.2f um, core %.2f x %.2f um, start utilization %.1f%%, %d macros, chains %s' % (
+        die[2] - die[0], die[3] - die[1], core[2] - core[0], core[3] - core[1], 100 * utilization,
+        len(macros), ' '.join('%s:%s' % (clock, '/'.join(map(str, lengths))) for clock, lengths in sorted(chains.items())))
+    print(('FAIL ' if faults else 'PASS ') + summary)
+    return 1 if faults else 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -1,0 +1,61 @@
+# Floorplan: die, macros, taps and pins
+
+set results $::env(PNR_RESULTS)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design smmu_write
+read_sdc $::env(SDC_FILE)
+
+# inventory of cells, macros and ports for the geometry script
+set block [ord::get_db_block]
+set cell_area 0.0
+set inventory [open $results/floorplan_inventory.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [$block dbuToMicrons [$master getWidth]]
+  set height [$block dbuToMicrons [$master getHeight]]
+  if {[$master isBlock]} {
+    puts $inventory "macro [$inst getName] [$master getName] $width $height"
+  } else {
+    set cell_area [expr {$cell_area + $width * $height}]
+  }
+}
+puts $inventory "cell_area $cell_area"
+foreach bterm [$block getBTerms] {
+  puts $inventory "port [$bterm getName] [$bterm getIoType]"
+}
+close $inventory
+exec python3 $::env(FLOW_DIR)/floorplan.py $results/floorplan_inventory.txt $results >@ stdout
+
+# die and core, tracks and layers
+source $results/die.tcl
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# macros by the plan, with their keep-out
+source $results/macros.tcl
+set halo [$block micronsToDbu 2.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setHalo $halo $halo $halo $halo
+  }
+}
+
+# taps along every row, rows cut 2 um from the macros
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+# pins by interface and edge
+source $results/pins.tcl
+
+report_design_area
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

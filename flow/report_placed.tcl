@@ -1,0 +1,64 @@
+# Placed timing of one mode, by path group, and the routing congestion
+
+set results $::env(PNR_RESULTS)
+set mode $::env(PNR_MODE)
+file mkdir $results/reports
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $results/6_detail_place.odb
+read_sdc constraints/$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
+estimate_parasitics -placement
+
+# worst and total slack of each path group
+set report $results/reports/placed_$mode.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 1 -format end >> $report
+set failing $results/reports/failing_$mode.rpt
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end > $failing
+
+# total negative slack of each group, from the failing endpoints
+set input [open $report]
+while {[gets $input line] >= 0} {
+  if {[regexp {setup group (.+)$} $line -> group]} {
+    set total($group) 0.0
+    set count($group) 0
+  }
+}
+close $input
+set group ""
+set input [open $failing]
+while {[gets $input line] >= 0} {
+  if {[regexp {setup group (.+)$} $line -> group]} {
+    continue
+  } elseif {[regexp {(-[0-9.]+) \(VIOLATED\)$} $line -> slack]} {
+    set total($group) [expr {$total($group) + $slack}]
+    incr count($group)
+  }
+}
+close $input
+set output [open $report a]
+foreach name [lsort [array names total]] {
+  puts $output [format "group %s: tns %.1f ps over %d endpoints" $name $total($name) $count($name)]
+}
+close $output
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $results/reports/paths_$mode.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# congestion of a trial global route, on the functional run only
+if {$mode eq "func"} {
+  global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt -verbose
+}
+
+# Static drop, fed along the M9 straps, with Liberty's own powers. The kit
+# gives M8 and M9 no resistance, so the extraction rules' values stand in.
+if {$mode eq "func"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+  analyze_power_grid -net VDD -source_type STRAPS -voltage_file $results/reports/ir_vdd.csv
+  analyze_power_grid -net VSS -source_type STRAPS -voltage_file $results/reports/ir_vss.csv
+}
