@@ -10,7 +10,7 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all rtl lint bench lib check-banned test synth floorplan place route signoff model clean help FORCE
+.PHONY: all rtl lint bench lib check-banned test ci synth floorplan place route signoff model clean help FORCE
 
 all: place
 
@@ -55,6 +55,14 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
+
+# Continuous integration: the README's test command. The sign-off command
+# judges the bench and mutants and the placed design's constraints; the flow
+# stops on an unconstrained endpoint, an illegal macro or an unjoined supply.
+ci: test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	$(MAKE) place check-floorplan check-banned eqcheck-place
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD)/*

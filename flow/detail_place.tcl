@@ -14,6 +14,20 @@ global_connect
 check_placement -verbose
 report_design_area
 
+# every supply pin joined to its net
+set unjoined 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL"} {
+      incr unjoined
+    }
+  }
+}
+if {$unjoined > 0} {
+  error "detailed placement: $unjoined supply pins are not joined to a net"
+}
+
 # The supply grid, pins and cells are checked against the design rules
 # before any signal is routed.
 set drc_report $results/6_detail_place.drc.rpt
