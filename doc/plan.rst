@@ -468,8 +468,220 @@ and the tracker payload.
 Protocol model
 ==============
 
-The Murphi models in model/ check the message protocol and the counter
-pipeline, and their findings are listed in this section.
+We model-checked the message protocol and the counter pipeline in Murphi
+before the RTL of ``smmu_translate`` and ``smmu_sync`` was written. The two
+models are in model/murphi, and ``make model`` checks both with rumur outside
+CI, together with the self-test of the Python reference model. Each model
+runs at the smallest size at which requests collide.
+
+Message model
+-------------
+
+The message model follows writes from the AW queue through T0 to T3, with
+the tracker reservation, context fills and walks on the read master, the
+walk cache and the TLB, and then through the data buffer to the egress and
+the B responses on both sides. Invalidations by VMID, by VMID and address
+and of everything, syncs and the register context invalidation enter T0 as
+operations. Memory answers a read with what it holds when it serves it, so a
+change of the tables can fall between a read and its data. Software may move
+one translation, disable stream 1 and later give its slot to another VMID,
+and hold ``ing_bready`` low for good. A message that a state does not expect
+is an error, for example read data with no walk waiting, an egress B that
+matches no write or an acknowledge with no waiting sync.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Property
+     - What the model checks
+   * - Ownership
+     - An egress B always finds the oldest write of its ID that waits for a
+       B. A write is translated with its own VMID's tables. One read at a
+       time is outstanding on the read master, and the sync table never
+       holds more than its entries.
+   * - Data
+     - No write uses a translation that an acknowledged sync's invalidation
+       removed, neither at T3 nor in flight at the acknowledge, and no TLB
+       or walk-cache entry holds it after the acknowledge. After a context
+       invalidation has been acknowledged no write uses the old context.
+   * - Order
+     - Writes are allocated and leave in arrival order. No ingress B comes
+       before its WLAST. A sync is acknowledged only after every write of its
+       VMID translated before it has its egress B.
+   * - Deadlock
+     - Every path ends with all syncs acknowledged and all writes retired, or
+       with ingress B stalled and only writes waiting for it. A waiting
+       write is passed by at most one message, and a waiting message by at
+       most one write.
+
+Every rule of the model except an idle rule moves it forward, so each path
+ends either in an idle state or in a state with no rule enabled, which the
+checker reports as a deadlock. That is how the model checks that syncs are
+acknowledged and writes retire. At two writes the model also passes with
+these two goals written as rumur liveness properties, which are too slow to
+check at three writes.
+
+Counter model
+-------------
+
+The counter model runs one rule firing per core cycle. In each cycle T3
+delivers an issue, a sync or nothing, and the egress B of any outstanding
+write can be at the port. CNT0 and CNT1 are register files with one read and
+one write port, whose read data is valid only in the cycle after the read
+and undefined when the same row is written in the read cycle. When a count
+was written in the cycle of its read, the model takes it from the three
+bypasses of the plan (issue after issue, snapshot after issue, completion
+after completion) and never from the read data. Any use of undefined data is
+an error.
+
+The completion path is the one of the table in `Syncs and counters`_. The B
+enters the input flops, the tracker match clears the entry's outstanding
+flag and registers the completion, CNT1 is read, and in the next cycle the
+count is written and compared. Completions are counted at the B in any
+order, with the snapshot increment for writes younger than a waiting sync.
+A sync takes "outstanding" from the tracker flags at T3, reads CNT0 there
+and is inserted in the next cycle, with a completion of that cycle bypassed
+into its test. The model checks that no sync is acknowledged before every
+B it covers has arrived, and that a sync with no other acknowledge due is
+acknowledged within 6 cycles of its last covered B. The worst case is 4
+cycles, as in the table. The check passes with the bound set to 4 and fails
+with 3. A sync that waits behind other acknowledges waits at most one more
+cycle for each of them. The latency is counted from the later of the sync's
+arrival at T3 and its last covered B.
+
+Sizes and runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 17 17
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - messages
+     - 3 writes, 2 messages, 2 tracker entries, AW queue of 2, buffer of 2
+       beats, 2 operations in T0 to T3, sync table of 2, 2 streams, 2
+       slots, 3 VMIDs, 2 pages
+     - 55,566,282
+     - 116 to 134 s
+   * - counters
+     - 4 writes, 2 syncs, 2 slots, sync table of 2
+     - 22,781,343
+     - 46 to 56 s
+
+The runs used the 15 threads of the machine while other jobs were running,
+and the message model takes about 5 GB of memory. A first version of the
+message model with its own egress AW step and a free choice of AXI ID did
+not finish within five minutes (more than 120 million states), so the model
+was cut to the size above.
+
+Neither model covers resets, the ring or the data path beyond the order of
+beats. The message model gives each write one beat, ties the AXI ID to the
+page number, sends the egress AW at T3 (the egress AW queue is a FIFO), takes
+the W beats only after their AW, and walks with one table read and one leaf
+read. Its only faults are those of a disabled stream, it moves one
+translation at most, and it never evicts a TLB, walk-cache or context entry.
+The counter model keeps counts small enough not to wrap and compares tracker
+positions by write number, so it does not cover the wrap of the tracker
+ring.
+
+Findings
+--------
+
+Each finding below is a counterexample that a model gave for a version of
+the design without the fix named. The test for each is described in
+tests/cases/model_counterexamples.rst, cycle by cycle where the counter
+model found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Design without the fix
+     - Model
+     - What failed
+   * - Writes enter T0 without a tracker reservation
+     - messages
+     - With ``ing_bready`` held low the tracker fills with done entries, a
+       write stalls at T3 and the messages behind it never reach T3
+   * - Completion counted at the ingress B (R9)
+     - messages
+     - A sync waits for ``ing_bready`` for good
+   * - Messages always ahead of the AW queue
+     - messages
+     - Two messages enter T0 while a write waits, so messages can starve
+       writes
+   * - AW queue always ahead of messages (R14)
+     - messages
+     - Two writes enter T0 while a message waits
+   * - Faulted entry done at T3 (R10)
+     - messages
+     - Ingress B before WLAST
+   * - Address invalidation rewrites one set only (R3)
+     - messages
+     - After the acknowledge the TLB still holds another page of the moved
+       2 MB block
+   * - No walk-cache clear when a slot changes VMID (R5)
+     - messages
+     - The new VMID's write uses the old VMID's table
+   * - Register context invalidation clears the context at once (R6)
+     - messages
+     - A fill in flight installs the old context after the acknowledge
+   * - Completions counted at the B without the snapshot increment
+     - both
+     - A younger write's completion acknowledges a sync while an older write
+       is outstanding
+   * - Completions counted in tracker order, one a cycle (R17)
+     - counters
+     - Without contention, the acknowledge comes more than 6 cycles after
+       the last covered B when the Bs arrive out of order
+   * - Outstanding flag cleared at the count write and no insertion test (R1)
+     - counters
+     - A sync in the last completion's window is never acknowledged
+   * - Each bypass removed in turn (R16)
+     - counters
+     - Undefined register-file data is used
+   * - Software gives the slot away right after syncing the old VMID
+     - messages
+     - A later sync of the old VMID finds no slot and is acknowledged while
+       one of its writes is in flight
+
+Two checks found nothing. Matching an egress B to the oldest not-done entry
+of its ID, instead of the oldest outstanding one, is also safe, because a
+faulted write's beats are dropped in order before any later write's beats
+leave. With the outstanding flag cleared at the tracker match, the
+insertion test never fires, because the count of a completion is written
+two cycles after its entry stops being outstanding.
+
+Decisions
+---------
+
+These decisions came out of the models, and the RTL follows them.
+
+* The tracker clears an entry's outstanding flag in the cycle of the
+  tracker match, two cycles before its completion count is written. The
+  insertion test with the bypass is kept, so that the sync path does not
+  depend on that distance.
+* The compare cycle loads the acknowledge register directly when no older
+  acknowledge is due. Due acknowledges leave oldest first, one a cycle.
+* A write is younger than a waiting sync when its tracker position is at or
+  beyond the tail that the sync recorded at insertion, compared around the
+  ring.
+* An egress B matches the oldest entry of its ID that was sent and has no B
+  yet. Faulted entries never match.
+* A reservation counts every allocated entry, including done entries that
+  wait for their ingress B.
+* To give a slot to another VMID, software first disables or changes every
+  context of the old VMID and invalidates it with CTX_INV, then syncs the old
+  VMID, and only then makes a context of the new VMID on that slot valid.
+  The model checks this order, and with the sync first and no disable it
+  finds that a fill of the new VMID takes the slot, after which a sync of
+  the old VMID finds no slot and is acknowledged at once while one of its
+  writes is still in flight. This makes the rule in `Software rules`_
+  precise.
 
 Sizing
 ======
