@@ -224,7 +224,8 @@ What the top must guarantee
 
 Software, through the ring and the tables in memory, must:
 
-* sync a VMID before its slot is given to another VMID,
+* give a slot to another VMID only after disabling every context of the old
+  VMID (each invalidated with ``CTX_INV``) and then syncing the old VMID,
 * give every context of one VMID the same slot,
 * invalidate with ``CTX_INV`` every stream whose context changes, including
   after a change of the stream table's base or size, and

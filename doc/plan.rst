@@ -377,8 +377,10 @@ delay a sync, because completions are no longer counted in tracker order.
 Software rules
 --------------
 
-Software must sync a VMID before its slot is given to another VMID, and every
-context of one VMID must carry the same slot. The block cannot check either
+Every context of one VMID must carry the same slot. To give a slot to another
+VMID, software first disables or changes every context of the old VMID and
+invalidates each with CTX_INV, then syncs the old VMID, and only then makes a
+context of the new VMID on that slot valid. The block cannot check either
 rule, and breaking them makes syncs of the VMIDs involved meaningless.
 
 Registers
