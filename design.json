@@ -61,9 +61,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=sync",
+      "+test=directed",
+      "+test=ecc",
+      "+test=core_reset",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/plan.rst",
