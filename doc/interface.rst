@@ -922,8 +922,9 @@ ignored and answered OK, and reads of write-only registers return 0.
      - ``ECC_INJECT``
      - RW
      - 0
-     - [0] SINGLE, [1] DOUBLE. Both bits clear when the error has been
-       injected.
+     - [0] SINGLE, [1] DOUBLE, [4:2] WORD (codeword 0 to 7), [14:8] BIT
+       (bit 0 to 79 of the codeword). SINGLE and DOUBLE clear when the error
+       has been injected.
    * - 0x0D
      - ``ID``
      - RO
@@ -939,10 +940,16 @@ corrected and an uncorrectable codeword counts in both SEC-DED counters.
 Error injection
 ---------------
 
-Writing ``ECC_INJECT`` with SINGLE set flips data bit 0 of codeword 0 (the
-stored copy of ``ing_wdata[0]``) in exactly one beat, the first beat accepted
-on ``ing_w`` after the register was set in the core. DOUBLE flips data bits 0
-and 1 of codeword 0 instead, and wins when both are set. The bits stay set,
+Writing ``ECC_INJECT`` with SINGLE set flips bit BIT of codeword WORD in the
+stored copy of exactly one beat, the first beat accepted on ``ing_w`` after
+the register was set in the core. Bits 0 to 63 of codeword k are the stored
+copy of ``ing_wdata[64k+63:64k]``, bits 64 to 71 of ``ing_wstrb[8k+7:8k]``, and
+bits 72 to 79 are its check bits. DOUBLE flips bits BIT and BIT+1 instead, so
+BIT must be at most 78 for a double error, and DOUBLE wins when both are set.
+A BIT above 79 flips nothing. WORD and BIT must be written at least two core
+cycles before the beat that takes the error, which the ring's own latency
+always gives. Writing 0x0000_0001 gives the single error in data bit 0 of
+codeword 0. The bits stay set,
 and read back as 1, until a beat arrives. The beat chosen was accepted no
 earlier than the write request reached the node and no later than the first
 beat accepted after the write's response.
