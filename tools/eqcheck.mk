@@ -1,0 +1,46 @@
+# Equivalence of each netlist with the RTL
+#
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so each job runs in the real build folder with its inputs in
+# inputs/ below it. The two clocks need control_rule off (crossings are left
+# to signoff), and scan_en is held at 0 with the scan outputs taken off both
+# sides, since the RTL has no chains. Where the reference holds an x (a read
+# past the end of an array, say), golden_x is dont_care, so that x matches any
+# value of the netlist.
+
+EQ_ROOT := $(shell realpath -m $(BUILD))/eqcheck
+EQ_LIBS = $(shell realpath $(LIB_DIR)/asap7_restricted_RVT_SS.lib $(LIB_DIR)/asap7_restricted_LVT_SS.lib \
+	$(LIB_DIR)/asap7_restricted_SLVT_SS.lib $(foreach macro,$(SYNTH_MACROS),$(KIT)/lib/NLDM/$(macro).lib))
+
+# $(call eqcheck_job,NAME,NETLIST,HINT_FOLDER)
+define eqcheck_job
+	rm -rf $(EQ_ROOT)/$(1)
+	mkdir -p $(EQ_ROOT)/$(1)/inputs
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
+		--remove-port scan_out --findings $(EQ_ROOT)/$(1)/inputs/ref.findings \
+		-o $(EQ_ROOT)/$(1)/inputs/ref.v $(RTL_FILES) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		head, rest = text.split(');', 1); head = re.sub(r',\s*scan_out\b', '', head); \
+		rest = re.sub(r'\boutput(\s*\[[^]]*\])?\s*scan_out;', r'wire\1 scan_out;', rest, count=1); \
+		open(sys.argv[2], 'w').write(head + ');' + rest)" $(2) $(EQ_ROOT)/$(1)/inputs/netlist.v
+	$(if $(3),cp -r $(3) $(EQ_ROOT)/$(1)/inputs/hints)
+	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_ROOT)/$(1)/inputs/ref.findings && golden_x=dont_care; \
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+		-e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
+		-e "s|@HINTS@|$(if $(3),'inputs/hints')|" tools/eqcheck_job.yaml > $(EQ_ROOT)/$(1)/job.yaml
+	cd $(EQ_ROOT)/$(1) && eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; echo "eqcheck $(1): exit $$status"; exit $$status
+endef
+
+.PHONY: eqcheck-synth eqcheck-place
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call eqcheck_job,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+
+# The placed netlist (PLACED_NETLIST, set by the flow) adds scan flops and
+# buffers to the synthesized one. The synthesis stages still guide the search:
+# without them a placed netlist came out inconclusive after 17 minutes, and
+# with them it was proved in 15 s.
+eqcheck-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(if $(PLACED_NETLIST),,$(error PLACED_NETLIST is not set))
+	$(call eqcheck_job,place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
