@@ -49,6 +49,7 @@ check-banned: lib
 # The project's own tests
 test: lib
 	python3 -m unittest discover -s tests -p 'test_*.py'
+	python3 -m unittest discover -s model -p 'test_*.py'
 
 include tools/tools.mk
 -include flow/flow.mk
