@@ -946,9 +946,8 @@ the register was set in the core. Bits 0 to 63 of codeword k are the stored
 copy of ``ing_wdata[64k+63:64k]``, bits 64 to 71 of ``ing_wstrb[8k+7:8k]``, and
 bits 72 to 79 are its check bits. DOUBLE flips bits BIT and BIT+1 instead, so
 BIT must be at most 78 for a double error, and DOUBLE wins when both are set.
-A BIT above 79 flips nothing. WORD and BIT must be written at least two core
-cycles before the beat that takes the error, which the ring's own latency
-always gives. Writing 0x0000_0001 gives the single error in data bit 0 of
+A BIT above 79 flips nothing. The error always lands at the WORD and BIT
+written with it, also when beats arrive in every cycle. Writing 0x0000_0001 gives the single error in data bit 0 of
 codeword 0. The bits stay set,
 and read back as 1, until a beat arrives. The beat chosen was accepted no
 earlier than the write request reached the node and no later than the first
