@@ -49,6 +49,43 @@ close $output
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $results/reports/paths_$mode.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# worst setup path of each kind of path the plan budgets, functional mode
+proc worst_of {label args} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -format end {*}$args
+  set text [sta::redirect_string_end]
+  set slack "none"
+  set endpoint ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+).*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack]} {
+      break
+    }
+  }
+  return [format "%-34s %10s  %s" $label $slack $endpoint]
+}
+
+if {$mode eq "func"} {
+  set macros [get_cells -filter "ref_name =~ fake*"]
+  set lines {}
+  lappend lines [worst_of "egress outputs" -to [get_ports -filter "direction == output" egr_*]]
+  lappend lines [worst_of "egress inputs" -from [get_ports -filter "direction == input" egr_*]]
+  lappend lines [worst_of "ingress outputs" -to [get_ports -filter "direction == output" ing_*]]
+  lappend lines [worst_of "ingress inputs" -from [get_ports -filter "direction == input" ing_*]]
+  lappend lines [worst_of "read master and message port" -through [get_ports {rdm_* inv_*}]]
+  lappend lines [worst_of "SRAM read, all macros" -from $macros]
+  lappend lines [worst_of "SRAM write, all macros" -to $macros]
+  lappend lines [worst_of "TLB hit" -from [get_cells -filter "ref_name == fakeram7_256x256"]]
+  lappend lines [worst_of "buffer read to decode register" -from [get_cells -filter "ref_name == fakeram7_64x256"]]
+  lappend lines [worst_of "SEC-DED decode and correct" -from [get_cells u_data_buffer.decode_beat*]]
+  lappend lines [worst_of "counter update" -from [get_cells -filter "ref_name == fakeregfile_64x64"]]
+  set output [open $results/reports/placed_groups.rpt w]
+  puts $output [format "%-34s %10s  %s" "kind of path" "slack (ps)" "endpoint"]
+  foreach line $lines {
+    puts $output $line
+  }
+  close $output
+}
+
 # congestion of a trial global route, on the functional run only
 if {$mode eq "func"} {
   global_route -allow_congestion -congestion_report_file $results/reports/congestion.rpt -verbose
