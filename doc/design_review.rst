@@ -31,7 +31,7 @@ test lands, and none of them says that a test passes. Results are in runs/.
      - "Outstanding" is decided from the tracker's slot fields in flops. The
        count is compared as at least the snapshot, at insertion with that
        cycle's update bypassed, and at every update.
-     - model check (counter pipeline), bench run directed (sync in the cycle
+     - model check (counter pipeline), bench run sync (sync in the cycle
        of the last completion)
    * - R2
      - Back-to-back 4-beat hits. Each row read delivers two beats but only
@@ -90,7 +90,7 @@ test lands, and none of them says that a test passes. Results are in runs/.
        that beat.
      - serious
      - Buffer space is allocated by rows.
-     - bench run random (1-beat writes, long walks, full buffer, egress
+     - bench run directed (1-beat writes, long walks, full buffer, egress
        back-pressure, all data checked)
    * - R9
      - The last covered write's egress B arrives while ``ing_bready`` is low,
@@ -146,7 +146,7 @@ test lands, and none of them says that a test passes. Results are in runs/.
      - moderate
      - Bypass issue after issue, snapshot after issue and completion after
        completion.
-     - model check (counter pipeline), bench run directed (back-to-back
+     - model check (counter pipeline), bench run sync (back-to-back
        issues of one slot, then a sync)
    * - R17
      - A slow write of one VM delays a sync of another VM, because
