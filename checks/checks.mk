@@ -6,9 +6,9 @@ KIT_VERILOG := $(KIT)/verilog/stdcell
 
 .PHONY: check-four-state check-slvt check-scan checks
 
-# RTL, then the last stitched netlist
+# RTL, then the routed netlist
 FOUR_STATE_RTL ?= $(RTL_FILES)
-FOUR_STATE_NETLIST ?= $(PLACED_NETLIST)
+FOUR_STATE_NETLIST ?= $(ROUTED_NETLIST)
 
 check-four-state: $(FOUR_STATE_NETLIST)
 	python3 checks/four_state_sim --simulator "$(CHECK_SIMULATOR)" \
@@ -16,14 +16,14 @@ check-four-state: $(FOUR_STATE_NETLIST)
 		--rtl $(FOUR_STATE_RTL) --models $(CHECK_MODELS) \
 		$(if $(FOUR_STATE_NETLIST),--netlist $(FOUR_STATE_NETLIST)) --out $(CHECKS_DIR)/four_state
 
-# share of SLVT cells in the last layout
-SLVT_DESIGN ?= $(PLACED_DEF)
+# share of SLVT cells in the routed layout
+SLVT_DESIGN ?= $(ROUTED_DEF)
 
 check-slvt: $(SLVT_DESIGN)
 	python3 checks/slvt_share.py $(SLVT_DESIGN)
 
 # 16 chains on clk_core and one on clk_ring, shifted at 100 MHz
-SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_NETLIST ?= $(ROUTED_NETLIST)
 SCAN_CHAINS ?= 17
 SCAN_RING_CHAINS ?= 16
 

@@ -16,13 +16,18 @@ PNR_LEF_FILES = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7_restricted_$(vt).lef)
 	$(foreach macro,$(PNR_MACROS),$(KIT)/lef/$(macro).lef)
 PNR_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7_restricted_$(vt)_SS.lib) \
 	$(foreach macro,$(PNR_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+PNR_FAST_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7_restricted_$(vt)_FF.lib) \
+	$(foreach macro,$(PNR_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+PNR_TYPICAL_LIB_FILES = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7_restricted_$(vt)_TT.lib) \
+	$(foreach macro,$(PNR_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 
 TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
 
 # settings that the stage scripts read
 PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PNR_LEF_FILES)" \
-	LIB_FILES="$(PNR_LIB_FILES)" NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) \
-	THREADS=$(THREADS)
+	LIB_FILES="$(PNR_LIB_FILES)" FAST_LIB_FILES="$(PNR_FAST_LIB_FILES)" \
+	TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIB_FILES)" NETLIST=$(PNR_NETLIST) \
+	SDC_FILE=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS)
 
 .PHONY: place-report picture check-floorplan
 
@@ -87,3 +92,95 @@ $(PNR_DIR)/layout.png: $(PLACED_DEF) flow/picture.tcl
 check-floorplan: place
 	python3 checks/floorplan_check.py $(PLACED_DEF) --floorplan-def $(PNR_DIR)/1_floorplan.def \
 		--lef $(PNR_LEF_FILES)
+
+# Clock tree, timing repair, routing, fill and the final database
+#
+# From the clock tree on, every stage times the slow and the fast corner,
+# and writes its netlist for the banned-cell check.
+
+ROUTED_DEF := $(PNR_DIR)/final.def
+ROUTED_NETLIST := $(PNR_DIR)/final.v
+ROUTED_GDS := $(PNR_DIR)/$(TOP).gds
+ROUTE_STAGES := 7_cts 8_repair 9_global_route 10_detail_route 11_fill
+
+.PHONY: cts repair global-route detail-route fill route gds clock-report
+
+$(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
+	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
+
+$(PNR_DIR)/8_repair.sha: $(PNR_DIR)/7_cts.sha FORCE
+	$(call content_stamp,flow/repair_timing.tcl $<)
+
+$(PNR_DIR)/9_global_route.sha: $(PNR_DIR)/8_repair.sha FORCE
+	$(call content_stamp,flow/global_route.tcl $<)
+
+$(PNR_DIR)/10_detail_route.sha: $(PNR_DIR)/9_global_route.sha FORCE
+	$(call content_stamp,flow/detail_route.tcl $<)
+
+$(PNR_DIR)/11_fill.sha: $(PNR_DIR)/10_detail_route.sha FORCE
+	$(call content_stamp,flow/fill.tcl $<)
+
+$(PNR_DIR)/final.sha: $(PNR_DIR)/11_fill.sha FORCE
+	$(call content_stamp,flow/final.tcl $<)
+
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.sha | $(PNR_DIR)/6_detail_place.odb
+	$(call pnr_run,clock_tree)
+
+$(PNR_DIR)/8_repair.odb: $(PNR_DIR)/8_repair.sha | $(PNR_DIR)/7_cts.odb
+	$(call pnr_run,repair_timing)
+
+$(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/9_global_route.sha | $(PNR_DIR)/8_repair.odb
+	$(call pnr_run,global_route)
+
+$(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/10_detail_route.sha | $(PNR_DIR)/9_global_route.odb
+	$(call pnr_run,detail_route)
+
+$(PNR_DIR)/11_fill.odb: $(PNR_DIR)/11_fill.sha | $(PNR_DIR)/10_detail_route.odb
+	$(call pnr_run,fill)
+
+$(PNR_DIR)/final.odb $(ROUTED_DEF) $(ROUTED_NETLIST) &: $(PNR_DIR)/final.sha | $(PNR_DIR)/11_fill.odb
+	$(call pnr_run,final)
+
+$(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v): $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
+	@test -f $@ || { echo "$@: the stage wrote no netlist"; exit 1; }
+
+cts: $(PNR_DIR)/7_cts.odb
+repair: $(PNR_DIR)/8_repair.odb
+global-route: $(PNR_DIR)/9_global_route.odb
+detail-route: $(PNR_DIR)/10_detail_route.odb
+fill: $(PNR_DIR)/11_fill.odb
+route: $(ROUTED_DEF)
+
+BANNED_CHECKED += $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v) $(ROUTED_NETLIST) $(ROUTED_GDS)
+
+# insertion delay, skew and slew of the trees after repair and after routing
+clock-report: $(PNR_DIR)/8_repair.odb $(ROUTED_DEF)
+	$(call pnr_clock_report,8_repair)
+	$(call pnr_clock_report,final)
+
+# GDS
+# The cells' layouts are merged into the routed DEF by KLayout with the
+# platform's layer table. The SRAMs have no layout in the kit, so their
+# cells stay empty. The table's LEF paths count from the DEF's folder.
+KLAYOUT_TECH := $(PNR_DIR)/klayout.lyt
+CELL_GDS_FILES := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(KLAYOUT_TECH): $(KIT)/KLayout/asap7.lyt $(TECH_LEF) $(PNR_LEF_FILES)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
+		--lef-files $(TECH_LEF) $(PNR_LEF_FILES) --reference-dir $(PNR_DIR)
+
+$(ROUTED_GDS): $(ROUTED_DEF) $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(ROUTED_DEF) \
+		-rd in_files="$(CELL_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+	python3 checks/banned_cells.py $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v) $(ROUTED_NETLIST) $@
+
+gds: $(ROUTED_GDS)
+
+# Sign-off of the routed block, then the project's own checks. Both run
+# whatever the other reports, and either failing fails the target.
+.PHONY: signoff
+signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks check-banned || status=1; exit $$status

@@ -58,6 +58,23 @@ hold_in_box egress_aw [list [expr {[$core xMax] - $corner}] [$core yMin] [$core 
 
 global_placement -timing_driven -density 0.6
 
+# The boxes keep every other cell out as well, so the repeaters and gates
+# that serve the held registers pile up along the boxes' edges, too densely
+# to route. Once the held registers have their places, the boxes go, the
+# registers stay fixed, and the rest is placed again from where it stands.
+set held {}
+foreach region [$block getRegions] {
+  lappend held {*}[$region getRegionInsts]
+  odb::dbRegion_destroy $region
+}
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+global_placement -incremental -timing_driven -density 0.6
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # An unconstrained endpoint, an unclocked register or a loop stops the flow.

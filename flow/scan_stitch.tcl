@@ -55,25 +55,79 @@ proc column_order {members} {
   return [concat $west $east]
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a
-# register is moved one place up.
-proc chain_end {chain} {
-  set last [lindex $chain end]
-  if {[string match *sync*.meta* [[lindex $last 0] getName]] && [llength $chain] > 1} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+# Registers with a synchronous reset: their D input is constant while both
+# resets are asserted (scan_en is held at 0 by the constraints).
+set_case_analysis 0 [get_ports {rst_core_n rst_ring_n}]
+sta::find_logic_constants
+set reset_registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set data [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == D"]
+    if {[sta::pin_sim_logic_value $data] in {0 1}} {
+      dict set reset_registers [$inst getName] 1
+    }
   }
-  return $chain
+}
+unset_case_analysis [get_ports {rst_core_n rst_ring_n}]
+puts "scan stitch: [dict size $reset_registers] registers with a synchronous reset"
+
+# Each chain ends on a register with a reset, so that scan_out is known once
+# the block is reset in functional mode. Where the chain's last register has
+# none, the nearest one of the same clock takes its place at the end, from
+# whichever chain held it. A synchronizer's first stage never ends a chain,
+# because its output may be metastable.
+proc can_end {member reset_registers} {
+  set name [[lindex $member 0] getName]
+  return [expr {[dict exists $reset_registers $name] && ![string match *.meta* $name]}]
 }
 
 set chains {}
+set domains {}
 set core_registers [lsort -real -index 1 $registers(clk_core)]
 set count [llength $core_registers]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [chain_end [column_order [lrange $core_registers $first $last]]]
+  lappend chains [column_order [lrange $core_registers $first $last]]
+  lappend domains clk_core
 }
-lappend chains [chain_end [column_order $registers(clk_ring)]]
+lappend chains [column_order $registers(clk_ring)]
+lappend domains clk_ring
+
+set ends {}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set last [lindex $chain end]
+  if {[can_end $last $reset_registers]} {
+    lappend ends [lindex $last 0]
+    continue
+  }
+  set best ""
+  set best_distance 0
+  foreach member $registers([lindex $domains $index]) {
+    if {![can_end $member $reset_registers] || [lindex $member 0] in $ends} {
+      continue
+    }
+    set distance [expr {abs([lindex $member 1] - [lindex $last 1]) + abs([lindex $member 2] - [lindex $last 2])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $member
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan stitch: no register with a reset left to end chain $index"
+  }
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    set position [lsearch -exact -index 0 [lindex $chains $other] [lindex $best 0]]
+    if {$position >= 0} {
+      lset chains $other [lreplace [lindex $chains $other] $position $position]
+    }
+  }
+  lset chains $index [concat [lindex $chains $index] [list $best]]
+  lappend ends [lindex $best 0]
+  puts [format "scan stitch: chain %d ends on %s, %.1f um from its last register" $index \
+    [[lindex $best 0] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 
 # scan_out was tied low until now; its tie cell goes
 proc free_output {bterm} {

@@ -1,0 +1,39 @@
+# Final database, DEF and netlist, then extraction and sign-off figures
+
+set results $::env(PNR_RESULTS)
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $results/11_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_thread_count $::env(THREADS)
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $results/final.odb
+write_def $results/final.def
+
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $results/final.v
+
+# extraction, one rule set for both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+
+file mkdir $results/reports
+report_checks -path_delay max -corner slow -group_path_count 1 -format end
+report_checks -path_delay min -corner slow -group_path_count 1 -format end
+report_checks -path_delay max -corner fast -group_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 1 -format end
+report_tns -max
+report_tns -min
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $results/reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout capacitance slew} > $results/reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
