@@ -32,7 +32,7 @@ PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PN
 .PHONY: place-report picture check-floorplan
 
 # stamps
-$(PNR_DIR)/1_floorplan.sha: $(LIB_DIR)/removed.txt FORCE
+$(PNR_DIR)/1_floorplan.sha: $(LIB_DIR)/removed.txt $(PNR_NETLIST) FORCE
 	$(call content_stamp,flow/floorplan.tcl flow/floorplan.py $(PNR_NETLIST) $(PNR_SDC) $(TECH_LEF) \
 		$(PNR_LEF_FILES) $(PNR_LIB_FILES),$(PNR))
 
