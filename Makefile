@@ -25,6 +25,8 @@ endef
 FORCE:
 
 # Restricted cell library
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(BUILD)/lib
 LIB_SOURCES := flow/restrict_lib.py \
