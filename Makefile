@@ -10,7 +10,7 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all rtl lint bench lib check-banned test ci synth floorplan place route signoff model clean help FORCE
+.PHONY: all rtl lint bench lib check-banned check-banned-placed test ci synth floorplan place route signoff model clean help FORCE
 
 all: place
 
@@ -48,6 +48,9 @@ BANNED_CHECKED = $(SYNTH_NETLIST)
 check-banned: lib
 	python3 checks/banned_cells.py $(BANNED_CHECKED)
 
+check-banned-placed: lib
+	python3 checks/banned_cells.py $(SYNTH_NETLIST) $(PLACED_NETLIST)
+
 # The project's own tests
 test: lib
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -64,7 +67,7 @@ include tools/tools.mk
 # stops on an unconstrained endpoint, an illegal macro or an unjoined supply.
 ci: test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
-	$(MAKE) place check-floorplan check-banned eqcheck-place
+	$(MAKE) place check-floorplan check-banned-placed eqcheck-place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:

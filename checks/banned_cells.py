@@ -58,6 +58,10 @@ def main():
 
     failed = False
     for design in arguments.designs:
+        if not Path(design).is_file():
+            failed = True
+            print("%s: FAIL, no such file" % design)
+            continue
         if re.search(r"\.gds(\.gz)?$|\.oas$", design):
             used = gds_cells(design)
         else:

@@ -35,6 +35,11 @@ class BannedCells(unittest.TestCase):
         result = run_check(sys.executable, CASES / "clean.v")
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
+    def test_missing_netlist_fails(self):
+        result = run_check(sys.executable, CASES / "not_written.v")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("no such file", result.stdout)
+
     def test_gds_with_banned_cell_fails(self):
         # The GDS is drawn at run time, since committed layouts are not wanted.
         python = os.environ.get("PYTHON_EXE", "python3")
