@@ -8,7 +8,7 @@ foreach lib $::env(LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib
 }
-read_db $results/11_fill.odb
+read_db $results/12_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_thread_count $::env(THREADS)

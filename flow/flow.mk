@@ -101,9 +101,9 @@ check-floorplan: place
 ROUTED_DEF := $(PNR_DIR)/final.def
 ROUTED_NETLIST := $(PNR_DIR)/final.v
 ROUTED_GDS := $(PNR_DIR)/$(TOP).gds
-ROUTE_STAGES := 7_cts 8_repair 9_global_route 10_detail_route 11_fill
+ROUTE_STAGES := 7_cts 8_repair 9_global_route 10_detail_route 11_fill 12_eco
 
-.PHONY: cts repair global-route detail-route fill route gds clock-report
+.PHONY: cts repair global-route detail-route fill eco route gds clock-report
 
 $(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
 	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
@@ -120,7 +120,10 @@ $(PNR_DIR)/10_detail_route.sha: $(PNR_DIR)/9_global_route.sha FORCE
 $(PNR_DIR)/11_fill.sha: $(PNR_DIR)/10_detail_route.sha FORCE
 	$(call content_stamp,flow/fill.tcl $<)
 
-$(PNR_DIR)/final.sha: $(PNR_DIR)/11_fill.sha FORCE
+$(PNR_DIR)/12_eco.sha: $(PNR_DIR)/11_fill.sha FORCE
+	$(call content_stamp,flow/eco.tcl $<)
+
+$(PNR_DIR)/final.sha: $(PNR_DIR)/12_eco.sha FORCE
 	$(call content_stamp,flow/final.tcl $<)
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.sha | $(PNR_DIR)/6_detail_place.odb
@@ -138,7 +141,10 @@ $(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/10_detail_route.sha | $(PNR_DIR)/9_gl
 $(PNR_DIR)/11_fill.odb: $(PNR_DIR)/11_fill.sha | $(PNR_DIR)/10_detail_route.odb
 	$(call pnr_run,fill)
 
-$(PNR_DIR)/final.odb $(ROUTED_DEF) $(ROUTED_NETLIST) &: $(PNR_DIR)/final.sha | $(PNR_DIR)/11_fill.odb
+$(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.sha | $(PNR_DIR)/11_fill.odb
+	$(call pnr_run,eco)
+
+$(PNR_DIR)/final.odb $(ROUTED_DEF) $(ROUTED_NETLIST) &: $(PNR_DIR)/final.sha | $(PNR_DIR)/12_eco.odb
 	$(call pnr_run,final)
 
 $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v): $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
@@ -149,6 +155,7 @@ repair: $(PNR_DIR)/8_repair.odb
 global-route: $(PNR_DIR)/9_global_route.odb
 detail-route: $(PNR_DIR)/10_detail_route.odb
 fill: $(PNR_DIR)/11_fill.odb
+eco: $(PNR_DIR)/12_eco.odb
 route: $(ROUTED_DEF)
 
 BANNED_CHECKED += $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v) $(ROUTED_NETLIST) $(ROUTED_GDS)

@@ -22,26 +22,28 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -fixed_vias $stack_vias -cut_pitch 0.114 -max_columns 2
 
 # macros: their M4 supply bars joined to the M9 straps
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 2.0
+# With the placement halo of 2 um here too, pdngen dropped the stacks of the
+# VDD strap beside the data buffer's column, so the grid's halo is 0.5 um.
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias $stack_vias -cut_pitch 0.114
 
 pdngen
 
 # M8 straps
 # pdngen stops on channel repair when M8 straps stand beside followpins, so
-# the M8 straps are drawn here, from die edge to die edge as the M9 straps
-# run. Each lies over a rail of its own net, 0.288 um wide, so the stacks of
-# the other net's neighbouring rails keep the M8 spacing. Where a strap
-# crosses a macro, the stacks of the other net under it, and those of its own
-# net that reach only partly into it, are taken out.
+# the M8 straps are drawn here. One strap 0.23 um wide lies over every rail,
+# of the rail's own net, from die edge to die edge, which leaves the M8
+# spacing of 0.04 um between neighbours. The rails' stacks land inside their
+# own strap. A macro's stacks sit on its own supply bars, so wherever one
+# meets a strap of the other net, the strap is cut around it.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set row [$block micronsToDbu 0.27]
-set pitch [expr {24 * $row}]
-set half [$block micronsToDbu 0.144]
-set clearance [expr {$half + [$block micronsToDbu 0.04]}]
+set pitch [expr {2 * $row}]
+set half [$block micronsToDbu 0.115]
+set spacing [$block micronsToDbu 0.04]
 
 set first_vdd ""
 foreach swire [[$block findNet VDD] getSWires] {
@@ -56,106 +58,127 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 set base(VDD) [expr {$first_vdd % $pitch}]
-set base(VSS) [expr {($base(VDD) + 13 * $row) % $pitch}]
+set base(VSS) [expr {($base(VDD) + $row) % $pitch}]
 
-# The straps stop short of the narrow register files, whose few stacks
-# must all stay.
-set gaps {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [$master getWidth] < 2 * $pitch} {
-    set box [$inst getBBox]
-    lappend gaps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}] \
-      [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
-  }
-}
-
-proc in_gap {x y gaps} {
-  foreach gap $gaps {
-    lassign $gap left right bottom top
-    if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
-      return 1
+# M8 pads of every stack, and pdngen's patches beside them, by net
+foreach net_name {VDD VSS} {
+  set pads($net_name) {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set shapes [$box getViaBoxes]
+      } else {
+        set shapes [list $box]
+      }
+      foreach shape $shapes {
+        if {[$shape getTechLayer] eq $m8} {
+          lappend pads($net_name) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
     }
   }
-  return 0
-}
-
-# how a shape from low to high in y meets the nearest strap of a net:
-# apart, inside it, or touching it (overlapping an edge or too close)
-proc strap_contact {low high base pitch half clearance} {
-  set centre [expr {$base + round(double(($low + $high) / 2 - $base) / $pitch) * $pitch}]
-  if {$high < $centre - $clearance || $low > $centre + $clearance} {
-    return apart
-  }
-  if {$low >= $centre - $half && $high <= $centre + $half} {
-    return inside
-  }
-  return touching
 }
 
 foreach {net_name other} {VDD VSS VSS VDD} {
-  set net [$block findNet $net_name]
-  set conflicts {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} {
-        set via [$box getTechVia]
-      }
-      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      if {"M8" ni $layers} {
-        continue
-      }
-      lassign [$box getViaXY] x y
-      if {[in_gap $x $y $gaps]} {
-        continue
-      }
-      set own [strap_contact [$box yMin] [$box yMax] $base($net_name) $pitch $half $clearance]
-      set foreign [strap_contact [$box yMin] [$box yMax] $base($other) $pitch $half $clearance]
-      if {$own eq "touching" || $foreign ne "apart"} {
-        dict set conflicts [$box getViaXY] 1
-      }
-    }
-  }
-
-  # The whole stack goes, with the fill patches that pdngen centred on it,
-  # so that no piece of it is left unconnected.
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set centre [$box getViaXY]
-      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-        set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-      } else {
-        continue
-      }
-      if {[dict exists $conflicts $centre]} {
-        odb::dbSBox_destroy $box
-      }
-    }
-  }
-}
-
-foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  for {set y [expr {$base($net_name) + ([$core yMin] / $pitch) * $pitch}]} {$y < [$core yMax]} {incr y $pitch} {
-    if {$y - $half < [$core yMin]} {
+  set cuts 0
+  for {set y [expr {$base($net_name) + ([$core yMin] / $pitch) * $pitch}]} {$y <= [$core yMax]} {incr y $pitch} {
+    if {$y < [$core yMin]} {
       continue
     }
-    set left [$die xMin]
-    foreach gap [lsort -real -index 0 $gaps] {
-      lassign $gap gap_left gap_right bottom top
-      if {$y + $half < $bottom || $y - $half > $top} {
+    set bottom [expr {$y - $half}]
+    set top [expr {$y + $half}]
+    set blocked {}
+    foreach pad $pads($other) {
+      lassign $pad left low right high
+      if {$high + $spacing > $bottom && $low - $spacing < $top} {
+        lappend blocked [list [expr {$left - $spacing}] [expr {$right + $spacing}]]
+      }
+    }
+    # A pad of the strap's own net joins it only when wholly inside it;
+    # one that reaches out of it, or lies just beside it, is cut around.
+    set own {}
+    foreach pad $pads($net_name) {
+      lassign $pad left low right high
+      if {$low >= $bottom && $high <= $top} {
+        lappend own [list $left $right]
+      } elseif {$high + $spacing > $bottom && $low - $spacing < $top} {
+        lappend blocked [list [expr {$left - $spacing}] [expr {$right + $spacing}]]
+      }
+    }
+    set pieces {}
+    set start [$die xMin]
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span left right
+      if {$left > $start} {
+        lappend pieces [list $start $left]
+        incr cuts
+      }
+      set start [expr {max($start, $right)}]
+    }
+    if {$start < [$die xMax]} {
+      lappend pieces [list $start [$die xMax]]
+    }
+
+    # A piece without a stack of its own net would float.
+    foreach piece $pieces {
+      lassign $piece left right
+      foreach span $own {
+        if {[lindex $span 1] > $left && [lindex $span 0] < $right} {
+          odb::dbSBox_create $swire $m8 $left $bottom $right $top STRIPE
+          lappend drawn($net_name) [list $left $right $y]
+          break
+        }
+      }
+    }
+  }
+  puts "power_grid: $net_name M8 straps cut at $cuts stacks of $other"
+}
+
+# Over the macros no rail stack joins M8 to M9, so each crossing of an M8
+# strap and an M9 strap of one net that has no stack gets a row of V8 cuts.
+set v89 [[ord::get_db_tech] findVia VIA89]
+set cut_pitch [$block micronsToDbu 0.114]
+set cut_half [$block micronsToDbu 0.02]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set m9_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set rows 0
+  foreach strap $drawn($net_name) {
+    lassign $strap left right y
+    foreach m9 $m9_straps {
+      lassign $m9 m9_left m9_right
+      set from [expr {max($left, $m9_left) + $cut_half + $spacing}]
+      set to [expr {min($right, $m9_right) - $cut_half - $spacing}]
+      if {$to - $from < $cut_pitch} {
         continue
       }
-      odb::dbSBox_create $swire $m8 $left [expr {$y - $half}] $gap_left [expr {$y + $half}] STRIPE
-      set left $gap_right
+      set stacked 0
+      foreach pad $pads($net_name) {
+        lassign $pad pad_left low pad_right high
+        if {$pad_right > $m9_left && $pad_left < $m9_right && $high > $y - $half && $low < $y + $half} {
+          set stacked 1
+          break
+        }
+      }
+      if {$stacked} {
+        continue
+      }
+      for {set x $from} {$x <= $to} {incr x $cut_pitch} {
+        odb::dbSBox_create $swire $v89 $x $y STRIPE
+      }
+      incr rows
     }
-    odb::dbSBox_create $swire $m8 $left [expr {$y - $half}] [$die xMax] [expr {$y + $half}] STRIPE
   }
+  puts "power_grid: $net_name V8 rows added at $rows crossings over macros"
 }
 
 check_power_grid -net VDD
