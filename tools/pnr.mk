@@ -23,3 +23,10 @@ define pnr_clock_report
 		|| { tail -20 $(PNR_DIR)/clock_report_$(1).log; exit 1; }
 	@cat $(PNR_DIR)/reports/clock_$(1).rpt
 endef
+
+# $(call pnr_view,CORNER): hand-off views of one corner, in a session of its own
+define pnr_view
+	@mkdir -p $(VIEWS_DIR)
+	$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) taskset -c $(PNR_CPUS) $(PNR) -exit flow/views.tcl \
+		> $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
