@@ -185,9 +185,28 @@ $(ROUTED_GDS): $(ROUTED_DEF) $(KLAYOUT_TECH)
 
 gds: $(ROUTED_GDS)
 
+# Hand-off views
+# Abstract, a timing model for each corner, netlist, parasitics, GDS and the
+# constraints of both modes.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+.PHONY: views
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED_DEF) flow/views.tcl
+	$(call pnr_view,$*)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+
+views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(ROUTED_GDS)
+	cp $(ROUTED_GDS) $(ROUTED_NETLIST) $(PNR_DIR)/final.spef $(VIEWS_DIR)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
+
 # Sign-off of the routed block, then the project's own checks. Both run
 # whatever the other reports, and either failing fails the target.
 .PHONY: signoff
-signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) views
 	@status=0; signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory checks check-banned || status=1; exit $$status
