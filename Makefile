@@ -63,10 +63,11 @@ include tools/tools.mk
 -include checks/checks.mk
 
 # Continuous integration: the README's test command. The sign-off command
-# judges the bench and mutants and the placed design's constraints; the flow
-# stops on an unconstrained endpoint, an illegal macro or an unjoined supply.
+# judges the bench, its coverage and mutants, and the placed design's
+# constraints. The flow stops on an unconstrained endpoint, an illegal macro
+# or an unjoined supply.
 ci: test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place check-floorplan check-banned-placed eqcheck-place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 

@@ -29,7 +29,7 @@ PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PN
 	TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIB_FILES)" NETLIST=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS)
 
-.PHONY: place-report picture check-floorplan
+.PHONY: place-report picture picture-routed check-floorplan
 
 # stamps
 $(PNR_DIR)/1_floorplan.sha: $(LIB_DIR)/removed.txt $(PNR_NETLIST) FORCE
@@ -87,6 +87,17 @@ picture: $(PNR_DIR)/layout.png
 $(PNR_DIR)/layout.png: $(PLACED_DEF) flow/picture.tcl
 	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail $(PNR_DIR)/picture.log; exit 1; }
+
+# and of the routed layout
+picture-routed: $(PNR_DIR)/layout_routed.png
+
+$(PNR_DIR)/layout_routed.png: $(ROUTED_DEF) flow/picture.tcl
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$@ \
+		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail $(PNR_DIR)/picture_routed.log; exit 1; }
+
+# the README's picture, a small copy of the routed one
+doc/images/layout.png: $(PNR_DIR)/layout_routed.png
+	convert $< -resize 360x -colors 64 -strip $@
 
 # floorplan and scan targets held against the placed design
 check-floorplan: place
@@ -206,7 +217,8 @@ views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(ROUTED_GDS)
 
 # Sign-off of the routed block, then the project's own checks. Both run
 # whatever the other reports, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
 signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) views
-	@status=0; signoff run signoff/$(TOP).toml || status=1; \
+	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-banned || status=1; exit $$status

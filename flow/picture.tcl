@@ -1,4 +1,4 @@
-# Picture of the placed layout, drawn from its DEF
+# Picture of a layout, drawn from its DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEF_FILES) {

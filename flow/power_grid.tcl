@@ -25,7 +25,10 @@ add_pdn_connect -grid core -layers {M2 M9} -fixed_vias $stack_vias -cut_pitch 0.
 # With the placement halo of 2 um here too, pdngen dropped the stacks of the
 # VDD strap beside the data buffer's column, so the grid's halo is 0.5 um.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0.5
-add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias $stack_vias -cut_pitch 0.114
+
+# Four cuts across keep each stack's M7 pad under the deck's 0.64 um width
+# limit for that vertical layer.
+add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias $stack_vias -cut_pitch 0.114 -max_columns 4
 
 pdngen
 
