@@ -231,6 +231,92 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   puts "clock tree: scan chain $index, [llength $order] registers in [dict size $clusters] leaf clusters"
 }
 
+# Clock tap of each input gate
+# The registers that take the ports' inputs sit behind clock gates, whose
+# branches arrive 20 to 45 ps after the mean at the fast corner, while an
+# input's hold counts from the mean. Like an SRAM's, such a gate's tap moves
+# up the tree one or two buffers where setup into its registers keeps its
+# reserve and hold into and out of them improves.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend registers {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc from_port {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]] \
+    && [llength [[[$driver findITerm A] getNet] getBTerms]] > 0}]
+}
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers [[$gate findITerm GCLK] getNet]]
+  set data_pins {}
+  set port_pins {}
+  foreach register $registers {
+    set pin [$register findITerm D]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    lappend data_pins [get_pins [$register getName]/D]
+    if {[from_port $pin]} {
+      lappend port_pins [get_pins [$register getName]/D]
+    }
+  }
+  if {[llength $port_pins] == 0} {
+    continue
+  }
+  set cells [get_cells [lmap register $registers {$register getName}]]
+
+  set clock_pin [$gate findITerm CLK]
+  set taps [list [$clock_pin getNet]]
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [driver_of [lindex $taps end]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend taps [[$driver findITerm A] getNet]
+  }
+
+  set best_tap ""
+  foreach tap $taps {
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    estimate_parasitics -placement
+    set score [expr {min([worst_slack -to $data_pins max slow] - $setup_reserve, \
+      [worst_slack -to $port_pins min fast], [worst_slack -from $cells min fast])}]
+    if {$best_tap eq "" || $score > $best_score} {
+      set best_tap $tap
+      set best_score $score
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best_tap
+  puts [format "clock tree: gate %s of %d input registers, tapped %d level(s) above it, score %.1f ps" \
+    [$gate getName] [llength $port_pins] [lsearch $taps $best_tap] $best_score]
+}
+
 # repeaters left driving nothing
 set removed 0
 set again 1

@@ -25,9 +25,9 @@ write_spef $results/12_eco.before.spef
 read_spef $results/12_eco.before.spef
 
 # A few picoseconds are kept in hand at each corner, for the gap between
-# this extraction and sign-off's.
+# this extraction and sign-off's, which reached 3 ps of hold at an SRAM input.
 set setup_margin 10
-set hold_margin 2
+set hold_margin 5
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000]]
 puts "eco: $setup_misses setup and $hold_misses hold ends under the margins"
@@ -51,7 +51,7 @@ if {$setup_misses + $hold_misses > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
   if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
   }
   foreach inst $unchanged {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {

@@ -26,9 +26,10 @@ add_pdn_connect -grid core -layers {M2 M9} -fixed_vias $stack_vias -cut_pitch 0.
 # VDD strap beside the data buffer's column, so the grid's halo is 0.5 um.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0.5
 
-# Four cuts across keep each stack's M7 pad under the deck's 0.64 um width
-# limit for that vertical layer.
-add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias $stack_vias -cut_pitch 0.114 -max_columns 4
+# On M7 each cut of a stack gets a pad of its own, since one pad across all
+# 14 cuts is wider than the deck's 0.64 um limit for that vertical layer,
+# and four cuts in one pad were too few for the register files' current.
+add_pdn_connect -grid macros -layers {M4 M9} -fixed_vias $stack_vias -cut_pitch 0.114 -split_cuts {M7 0.114}
 
 pdngen
 
