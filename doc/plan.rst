@@ -696,10 +696,14 @@ two.
 
 The depth is set once from synthesis, to come nearest 50,000 logic cells:
 
-1. Synthesize at 64 and at 96 and read the logic cell counts N64 and N96.
-2. The cost of one entry is s = (N96 - N64) / 32.
+1. Synthesize at 64 and read the logic cell count N64.
+2. Synthesize at a second depth on the side of 50,000 (96 if N64 is below
+   it, else 48) and take the cost of one entry s from the two counts.
 3. The depth is 64 + (50,000 - N64) / s, rounded to the nearest multiple of 8
    and held within 48 to 96.
+
+N64 came out above 50,000, so the second depth was 48 (see the run record of
+the first synthesis).
 
 .. list-table::
    :header-rows: 1
@@ -708,13 +712,13 @@ The depth is set once from synthesis, to come nearest 50,000 logic cells:
    * - Figure
      - Value
    * - N64, logic cells at depth 64
-     - to be measured
-   * - N96, logic cells at depth 96
-     - to be measured
+     - 52,209
+   * - N48, logic cells at depth 48
+     - 50,218
    * - s, cells an entry
-     - to be measured
+     - 124
    * - chosen ``TRACKER_DEPTH``
-     - to be measured
+     - 48 (64 - 2,209 / 124 = 46, held at 48)
 
 Floorplan
 =========
@@ -771,6 +775,11 @@ pipeline registers, the AW queues and the tracker), and an SDFHx1 takes
 0.36 um2. Every 1,000 um2 more of cells widens the core by about 3.3 um
 (9,000 um2 of cells gives about 144.5 x 289 um). The outline is frozen with
 the RTL.
+
+The RTL is frozen at commit ebde19d. Its netlist gives a core of
+143.64 x 287.28 um (41,265 um2) at 53.3% starting utilization, and a die of
+145.80 x 291.60 um, which is 42,515 um2. After the freeze an RTL change needs
+a reason from a report, a review finding or a failing test.
 
 Hold repair adds 2,000 to 4,000 buffers after the clock tree (see Timing
 budgets), about 150 to 300 um2, which raises the utilization by at most
