@@ -133,6 +133,9 @@ foreach item $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# port budgets against the estimated arrivals
+read_sdc $::env(SDC_FILE)
 set setup_reserve 60
 
 proc worst_slack {direction objects side corner} {
@@ -267,6 +270,21 @@ proc from_port {iterm} {
     && [llength [[[$driver findITerm A] getNet] getBTerms]] > 0}]
 }
 
+# Sign-off holds port registers within 62.5 ps (5% of the period) of the
+# mean arrival at every corner. A tap that puts one of them more than 45 ps
+# off on this estimate is not taken.
+proc mid_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no clk_core arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+set port_window 45
+set mean(slow) [mean_clock_arrival clk_core slow]
+set mean(fast) [mean_clock_arrival clk_core fast]
+
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -274,6 +292,7 @@ foreach gate [$block getInsts] {
   set registers [gated_registers [[$gate findITerm GCLK] getNet]]
   set data_pins {}
   set port_pins {}
+  set port_clocks {}
   foreach register $registers {
     set pin [$register findITerm D]
     if {$pin eq "NULL"} {
@@ -282,6 +301,7 @@ foreach gate [$block getInsts] {
     lappend data_pins [get_pins [$register getName]/D]
     if {[from_port $pin]} {
       lappend port_pins [get_pins [$register getName]/D]
+      lappend port_clocks [get_pins [$register getName]/CLK]
     }
   }
   if {[llength $port_pins] == 0} {
@@ -304,17 +324,27 @@ foreach gate [$block getInsts] {
     $clock_pin disconnect
     $clock_pin connect $tap
     estimate_parasitics -placement
+    set offset 0
+    foreach corner {slow fast} {
+      foreach register_clock $port_clocks {
+        set offset [expr {max($offset, abs([mid_arrival $register_clock $corner] - $mean($corner)))}]
+      }
+    }
+    if {$tap ne [lindex $taps 0] && $offset > $port_window} {
+      continue
+    }
     set score [expr {min([worst_slack -to $data_pins max slow] - $setup_reserve, \
       [worst_slack -to $port_pins min fast], [worst_slack -from $cells min fast])}]
     if {$best_tap eq "" || $score > $best_score} {
       set best_tap $tap
       set best_score $score
+      set best_offset $offset
     }
   }
   $clock_pin disconnect
   $clock_pin connect $best_tap
-  puts [format "clock tree: gate %s of %d input registers, tapped %d level(s) above it, score %.1f ps" \
-    [$gate getName] [llength $port_pins] [lsearch $taps $best_tap] $best_score]
+  puts [format "clock tree: gate %s of %d input registers, tapped %d level(s) above it, score %.1f ps, %.1f ps off the mean" \
+    [$gate getName] [llength $port_pins] [lsearch $taps $best_tap] $best_score $best_offset]
 }
 
 # repeaters left driving nothing

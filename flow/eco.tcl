@@ -24,6 +24,9 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/12_eco.before.spef
 read_spef $results/12_eco.before.spef
 
+# port budgets against the extracted arrivals
+read_sdc $::env(SDC_FILE)
+
 # A few picoseconds are kept in hand at each corner, for the gap between
 # this extraction and sign-off's, which reached 3 ps of hold at an SRAM input.
 set setup_margin 10

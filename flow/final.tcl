@@ -26,6 +26,9 @@ write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
 
+# port budgets against the extracted arrivals
+read_sdc $::env(SDC_FILE)
+
 file mkdir $results/reports
 report_checks -path_delay max -corner slow -group_path_count 1 -format end
 report_checks -path_delay min -corner slow -group_path_count 1 -format end

@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment M2-M7 0.15
 
 global_route -congestion_report_file $results/reports/congestion_9.rpt -verbose
 estimate_parasitics -global_routing
+
+# port budgets against the routed estimate
+read_sdc $::env(SDC_FILE)
 report_checks -path_delay max -corner slow -group_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 1 -format end
 

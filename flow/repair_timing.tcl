@@ -18,6 +18,11 @@ set_wire_rc -clock -layer M5
 set_thread_count $::env(THREADS)
 estimate_parasitics -placement
 
+# The port budgets count from a register chosen by its clock arrival, so
+# the constraints are read again once the wires are estimated, as sign-off
+# reads them after its parasitics.
+read_sdc $::env(SDC_FILE)
+
 report_checks -path_delay max -corner slow -group_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 1 -format end
 report_tns -max
