@@ -28,9 +28,10 @@ read_spef $results/12_eco.before.spef
 read_sdc $::env(SDC_FILE)
 
 # A few picoseconds are kept in hand at each corner, for the gap between
-# this extraction and sign-off's, which reached 3 ps of hold at an SRAM input.
+# this extraction and sign-off's, which reached 6.6 ps of hold at an SRAM
+# input.
 set setup_margin 10
-set hold_margin 5
+set hold_margin 10
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000]]
 puts "eco: $setup_misses setup and $hold_misses hold ends under the margins"
@@ -69,7 +70,8 @@ if {$setup_misses + $hold_misses > 0} {
   }
 
   # Nets of new or resized cells lose their wires and are routed again.
-  set touched 0
+  # The repair itself takes the wires off the nets that it changes.
+  set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
@@ -77,14 +79,16 @@ if {$setup_misses + $hold_misses > 0} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched [$net getName] 1
       }
     }
   }
   global_route -end_incremental
-  puts "eco: $touched nets routed again"
+  puts "eco: [dict size $touched] nets routed again"
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $results/reports/route_drc_12.rpt -droute_time_limit 1500 -verbose 1
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
