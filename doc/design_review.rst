@@ -181,8 +181,10 @@ test lands, and none of them says that a test passes. Results are in runs/.
      - Every macro input needs about 50 ps of hold, and the library has no
        hold cells.
      - moderate
-     - 2,000 to 4,000 BUFx2-class buffers budgeted.
-     - placement run (hold repair count after the clock tree)
+     - 2,000 to 4,000 BUFx2-class buffers budgeted. The clock gates of the
+       input registers take their clock higher up the tree, within the
+       port-register window.
+     - run 08 (3,618 hold buffers, 6,097 in run 07)
    * - R22
      - Writes streaming into a 2 MB block miss the TLB at every page and each
        miss takes three dependent reads, below the port's rate.

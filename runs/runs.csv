@@ -3,3 +3,7 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 02_first_tree,2026-12-22 06:22,10_detail_route (stopped),35.3,0,6.9,1959,7,24523,59.6,6899,synth 05:51 (3f5e340),placement estimate after repair; W bank clock slew 90 ps at TT; detailed route stalled at 7 to 10 markers
 03_regions_released,2026-12-22 06:29,10_detail_route,27.2,0,7.3,1957,52,24605,60,7702,synth 05:51 (3f5e340),tree slew 39 ps at TT; cells piled along the old W bank box edge; 52 shorts along x = 115 um
 04_incremental_place,2026-12-22 06:34,final,81.2,0,1.4,15,0,24979,61,12339,synth 05:51 (3f5e340),figures from the flow's own extraction; GDS merged; no banned cell in any stage or the GDS
+05_first_signoff,2026-12-22 07:14,final (sign-off),80,0,0.6,15,236,24979,61,12339,synth 05:51 (3f5e340),sign-off FAIL: IR drop 44.6% and 236 DRC markers; design; rtl and mutants on stale inputs; figures from sign-off on the layout of run 04
+06_supply_grid,2026-12-22 13:35,final (sign-off),86.1,0,6.5,,305,24517,59.8,,8ac6864,new M8 straps and bump pads: IR drop 1.43%; DRC M7.W.2 on the 14-cut macro stacks; figures from sign-off; overflow and hold buffers not kept
+07_head_load_and_stacks,2026-12-22 14:05,final (sign-off),62.1,0,7.4,,0,24506,59.8,6097,682df38,head loads only written entries; four-cut macro stacks: DRC clean but IR drop 3.09% at the register file; figures from sign-off; overflow not kept
+08_hold_and_stacks,2026-12-22 15:31,final (sign-off),75.6,0,4.6,26,0,24373,59.5,3618,57b715f,SIGNOFF PASS; input gates tapped up the tree; constraints read after each estimate; split macro stacks; figures from sign-off
