@@ -7,3 +7,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 06_supply_grid,2026-12-22 13:35,final (sign-off),86.1,0,6.5,,305,24517,59.8,,8ac6864,new M8 straps and bump pads: IR drop 1.43%; DRC M7.W.2 on the 14-cut macro stacks; figures from sign-off; overflow and hold buffers not kept
 07_head_load_and_stacks,2026-12-22 14:05,final (sign-off),62.1,0,7.4,,0,24506,59.8,6097,682df38,head loads only written entries; four-cut macro stacks: DRC clean but IR drop 3.09% at the register file; figures from sign-off; overflow not kept
 08_hold_and_stacks,2026-12-22 15:31,final (sign-off),75.6,0,4.6,26,0,24373,59.5,3618,57b715f,SIGNOFF PASS; input gates tapped up the tree; constraints read after each estimate; split macro stacks; figures from sign-off
+09_placed_timing,2026-12-22 16:00,6_detail_place,54.4,0,7.0,1,0,,,,5f20b27,placed timing by kind of path on the flow of run 08; ideal clocks; area not taken at this stage
