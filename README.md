@@ -107,8 +107,9 @@ equivalence checks, and the early sign-off of the placed design.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, writes the
 hand-off views (abstract LEF, a Liberty model for each corner, netlist, SPEF,
-GDS and both modes' SDC) to `build/views/`, and runs the sign-off command and
-the project's own checks. `make signoff SIGNOFF_FLAGS=--record` also renews
+GDS and both modes' SDC) to `build/views/`, runs the sign-off command and
+the project's own checks, and reports the insertion delay and skew of the
+clock trees at every register and SRAM. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`. `make model` runs the protocol models outside CI, and
 `make doc/images/layout.png` draws the picture above from the routed DEF.
 
