@@ -32,15 +32,15 @@ define eqcheck_job
 		status=$$?; tail -5 run.log; echo "eqcheck $(1): exit $$status"; exit $$status
 endef
 
-.PHONY: eqcheck-synth eqcheck-place
+.PHONY: equiv-synth equiv-place
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 
 # The placed netlist (PLACED_NETLIST, set by the flow) adds scan flops and
 # buffers to the synthesized one. The synthesis stages still guide the search:
 # without them a placed netlist came out inconclusive after 17 minutes, and
 # with them it was proved in 15 s.
-eqcheck-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(if $(PLACED_NETLIST),,$(error PLACED_NETLIST is not set))
 	$(call eqcheck_job,place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
