@@ -68,7 +68,7 @@ include tools/tools.mk
 # or an unjoined supply.
 ci: test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) place check-floorplan check-banned-placed eqcheck-place
+	$(MAKE) place check-floorplan check-banned-placed equiv-place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:

@@ -52,7 +52,7 @@ Detailed route
 
 Global routing with the platform's 0.25 layer adjustment ended with 3,317
 overflowed tracks, at the west edge of the W bank box. With 0.15 it was
-1,959, and laypnr's own estimate put only 0.8% of the die over what detailed
+1,959, and the router's own estimate put only 0.8% of the die over what detailed
 routing can fill. The detailed route came down to 7 to 10 M4 and M6 spacing
 markers and then restarted without gaining for over ten minutes, so it was
 stopped. A time limit (1,500 s) now bounds the step.
