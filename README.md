@@ -60,7 +60,9 @@ These are open or rest on assumptions:
 - Eight mutants survive: high bits of the 64-bit counters, the TLB SRAM enable
   held on, the order of the acknowledge arbiter (which the specification
   leaves free), an extra walk-cache read, the TLB's new-frame flag and the
-  ring's settle counter. None changes what the bench can see at the ports.
+  ring's settle counter. The settle-counter mutant is equivalent (the count
+  still reaches 2 after two cycles). No better test has been written for the
+  others yet.
 - The routed netlist equals the RTL by sign-off's check with scan off; 691 of
   its 54,721 compare points rest on random cycles.
 - The last RTL change raised the count to 51,613 logic cells, 3.2% above the
