@@ -92,6 +92,19 @@ gave SIGNOFF PASS, and the project's own checks passed.
 The ECO stage found 65 ends under its 10 ps hold margin and rerouted 134
 nets, with no router marker left.
 
+The project's clock report (``make clock-report``, extracted wires, times in
+ps) counts every register, where sign-off's figures count one level's:
+
+::
+
+    clk_core slow: 17146 registers, insertion mean 307.3, from 262.5 to 335.3, skew 72.8
+    clk_core fast: 17146 registers, insertion mean 188.7, from 161.7 to 205.5, skew 43.8
+    clk_ring slow: 136 registers, insertion mean 132.6, from 129.0 to 134.4, skew 5.4
+    clk_ring fast: 136 registers, insertion mean 84.5, from 80.4 to 86.3, skew 5.8
+
+The SRAM clock pins sit 20 to 45 ps before the mean where their taps were
+moved up for hold, and the TLB's 11 to 19 ps after it.
+
 ==============================  ===========  ===========
 Figure                          run 07       run 08
 ==============================  ===========  ===========
