@@ -89,6 +89,10 @@ gave SIGNOFF PASS, and the project's own checks passed.
     SIGNOFF PASS smmu_write: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     four_state_sim: PASS    slvt_share: PASS (2.7%)    scan_shift_sim: PASS
 
+A second run of the command on the same build, without ``--record``, gave
+``SIGNOFF PASS smmu_write: 29 passed``, with ``PASS  record  18 of 18 items
+passed`` against runs/signoff.csv.
+
 The ECO stage found 65 ends under its 10 ps hold margin and rerouted 134
 nets, with no router marker left.
 

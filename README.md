@@ -48,7 +48,9 @@ The block is signed off. The full sign-off run of run 08, on the layout that
 `make signoff` built from 57b715f, gave SIGNOFF PASS in the functional and
 scan-shift modes at the slow, typical and fast corners, with extracted
 parasitics and 5% OCV, and the project's own checks passed. `signoff/pending`
-is empty, and `runs/signoff.csv` holds that run's figures.
+is empty, and `runs/signoff.csv` holds that run's figures. A second run of
+the command on the same build, without recording, passed all 29 checks, the
+record check among them.
 
 These are open or rest on assumptions:
 
