@@ -162,12 +162,16 @@ driven as by a BUFx4 and loaded with 4 fF as the block was signed off.
 Power
 =====
 
-The block has no supply ring. Its VDD and VSS pins are the M9 straps, 1.6 um
-wide, which run the full height of the die in VDD and VSS pairs at a 10.8 um
-pitch (the two nets 3.8 um apart). M8 carries the block's own horizontal
-straps at the same pitch, so the top routes no supply over the block on M8.
+The block has no supply ring. Its VDD and VSS pins are its M9 straps, 1.6 um
+wide, which run the full height of the die. Each net has a strap every
+6.48 um, and the nets alternate, so every VDD strap lies 3.24 um east of a VSS
+strap. The first VSS strap is centred at x = 2.08 um and the first VDD strap
+at x = 5.32 um, which gives 23 VSS and 22 VDD pins. Under them, M8 holds a
+0.23 um strap over every standard-cell rail, of the rail's own net, from the
+west edge to the east edge, so the top routes no supply over the block on M8.
 The top's own M9 straps run over the block in line with these pins (same
-pitch, offset and width), which connects them along their whole length.
+pitch, offset and width), which connects them along their whole length. These
+are the figures of run 08's layout, and the LEF view gives the exact shapes.
 
 The block's static drop is held to 3% a rail, measured from its M9 pins with
 4 mW in each macro. The drops of the levels add, so the top must hold its
