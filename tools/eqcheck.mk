@@ -32,7 +32,7 @@ define eqcheck_job
 		status=$$?; tail -5 run.log; echo "eqcheck $(1): exit $$status"; exit $$status
 endef
 
-.PHONY: equiv-synth equiv-place
+.PHONY: equiv-synth equiv-place equiv-final
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
@@ -44,3 +44,10 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(if $(PLACED_NETLIST),,$(error PLACED_NETLIST is not set))
 	$(call eqcheck_job,place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages)
+
+# The routed netlist (ROUTED_NETLIST) adds the clock trees, the SRAM clock
+# buffers, hold and ECO buffers and the reordered chains. test_mode stays
+# free, since it only gates the SRAM enables, as in the RTL.
+equiv-final: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+	$(if $(ROUTED_NETLIST),,$(error ROUTED_NETLIST is not set))
+	$(call eqcheck_job,final,$(ROUTED_NETLIST),$(SYNTH_DIR)/stages)
