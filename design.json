@@ -72,7 +72,8 @@
       "+test=directed",
       "+test=ecc",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=counts"
     ]
   },
   "spec": "doc/plan.rst",

@@ -221,4 +221,5 @@ views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(ROUTED_GDS)
 .PHONY: signoff
 signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) views
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-banned check-floorplan clock-report || status=1; exit $$status
+	$(MAKE) --no-print-directory checks check-banned check-floorplan clock-report || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; exit $$status

@@ -32,15 +32,15 @@ model = ["tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["tb/macros/fakeram7_256x256.sv"]
+model = ["tb/macros/macro_bench.sv", "tb/macros/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
+model = ["tb/macros/macro_bench.sv", "tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
+model = ["tb/macros/macro_bench.sv", "tb/macros/fakeregfile_64x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
