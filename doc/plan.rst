@@ -371,8 +371,11 @@ The acknowledge path from the port is:
 Four cycles meet the bound of six. The bound holds without contention, which
 here means no other acknowledge due in the same or an earlier cycle and not
 yet sent. The acknowledge port sends one tag a cycle, and waiting
-acknowledges stay in the sync table. Older writes of other VMs no longer
-delay a sync, because completions are no longer counted in tracker order.
+acknowledges stay in the sync table. When several are due, the order in which
+they leave is free. The table takes its entries in turn, so no due
+acknowledge waits more than three cycles, one for each other entry. Older
+writes of other VMs no longer delay a sync, because completions are no longer
+counted in tracker order.
 
 Software rules
 --------------
@@ -667,8 +670,9 @@ These decisions came out of the models, and the RTL follows them.
   tracker match, two cycles before its completion count is written. The
   insertion test with the bypass is kept, so that the sync path does not
   depend on that distance.
-* The compare cycle loads the acknowledge register directly when no older
-  acknowledge is due. Due acknowledges leave oldest first, one a cycle.
+* The compare cycle loads the acknowledge register directly when no other
+  acknowledge is due. Due acknowledges leave one a cycle, taking the
+  sync-table entries in turn.
 * A write is younger than a waiting sync when its tracker position is at or
   beyond the tail that the sync recorded at insertion, compared around the
   ring.
@@ -684,6 +688,40 @@ These decisions came out of the models, and the RTL follows them.
   the old VMID finds no slot and is acknowledged at once while one of its
   writes is still in flight. This makes the rule in `Software rules`_
   precise.
+
+Testbench
+=========
+
+The testbench drives the ports as *smmu_write interface* specifies them,
+plays memory on the read master and the interconnect on the egress, and
+checks every transfer against its own copy of the tables. Inside the block it
+looks only at the SRAM models, which count their reads and writes. With no
+write, message or register operation in flight, neither the TLB nor the walk
+cache is enabled, and a walk reads the walk cache at most twice, once for a
+level-2 entry and once for a level-1 block.
+
+No run can count the 64-bit issue and completion counts up to their high
+bits, so the run ``counts`` starts them there. In that run the model of the
+counter arrays stores :math:`2^r - 2` where initialization writes zero to row
+:math:`r` (for :math:`r` of 2 or more), which stands in for a deposit into
+the arrays. Slot :math:`r`'s counts then start just below bit :math:`r`, and
+four syncs of the slot wait while its writes take the counts across that
+bit, the younger writes completing first.
+
+The sign-off command's mutant check leaves some mutants that no test can
+catch, because they change nothing that this specification fixes:
+
+* Mutants of the acknowledge arbiter's search window (``u_sync.u_ack``) or
+  of its turn register (``ack_turn``) change only the order of acknowledges
+  due together, which is free (see `Syncs and counters`_). They still grant
+  one due entry a cycle and serve every due entry within three cycles.
+* With bit 1 of the ring node's settle count held high while it counts, the
+  count runs 0, 3, 2 instead of 0, 1, 2, so the node still leaves settling
+  after two ring cycles.
+* Loading the TLB's new frame in every cycle except the one in which a fill
+  starts, instead of only then, writes the same entry. The walk result does
+  not change in the cycle after the walk ends, and the fill writes its set
+  two cycles after it starts.
 
 Sizing
 ======
