@@ -30,3 +30,28 @@ define pnr_view
 	$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) taskset -c $(PNR_CPUS) $(PNR) -exit flow/views.tcl \
 		> $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 endef
+
+# $(call pnr_arrival,MODE,CORNER): mean clock arrivals of one mode and corner
+define pnr_arrival
+	@mkdir -p $(VIEWS_DIR)
+	$(PNR_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(1) VIEW_CORNER=$(2) taskset -c $(PNR_CPUS) $(PNR) -exit flow/clock_arrival.tcl \
+		> $(VIEWS_DIR)/arrival_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS_DIR)/arrival_$(1)_$(2).log; exit 1; }
+endef
+
+# $(call pnr_handoff_top): the package's abstract read back into a small top
+define pnr_handoff_top
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	PLATFORM_DIR=$(KIT) TECH_LEF=$(TECH_LEF) SITE_LEF=$(HANDOFF_SITE_LEF) HANDOFF_DIR=$(HANDOFF_DIR) \
+		HANDOFF_CHECK_DIR=$(HANDOFF_CHECK_DIR) taskset -c $(PNR_CPUS) $(PNR) -threads $(THREADS) -exit flow/handoff_top.tcl \
+		> $(HANDOFF_CHECK_DIR)/top.log 2>&1 || { tail -20 $(HANDOFF_CHECK_DIR)/top.log; exit 1; }
+	@cat $(HANDOFF_CHECK_DIR)/abstract_top.rpt
+endef
+
+# $(call pnr_port_slack,DESIGN,CORNER,CONSTRAINTS,LIBERTY,OUT): every port's
+# worst slacks, in the routed block (flat) or its timing model (model)
+define pnr_port_slack
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	PNR_RESULTS=$(PNR_DIR) SLACK_DESIGN=$(1) SLACK_CORNER=$(2) SLACK_SDC=$(3) SLACK_LIB_FILES="$(4)" SLACK_OUT=$(5) \
+		SLACK_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v taskset -c $(PNR_CPUS) $(PNR) -exit flow/port_slack.tcl \
+		> $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
+endef
