@@ -196,30 +196,106 @@ $(ROUTED_GDS): $(ROUTED_DEF) $(KLAYOUT_TECH)
 
 gds: $(ROUTED_GDS)
 
-# Hand-off views
-# Abstract, a timing model for each corner, netlist, parasitics, GDS and the
-# constraints of both modes.
+# Hand-off package
+# The router writes the abstract, a timing model of each corner and the clock
+# arrivals of each mode and corner to build/views/. make handoff gathers the
+# package in build/handoff/ with a manifest of checksums, and make
+# handoff-check reads it back as the top level will.
 VIEWS_DIR := $(BUILD)/views
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(mode)_$(corner).txt))
+HANDOFF_SITE_LEF := $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
-.PHONY: views
+.PHONY: views handoff handoff-check handoff-top handoff-read handoff-timing
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED_DEF) flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED_DEF) flow/views.tcl constraints/func.sdc
 	$(call pnr_view,$*)
 
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/m9_supply.txt: $(VIEWS_DIR)/$(TOP)_slow.lib
 
-views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(ROUTED_GDS)
-	cp $(ROUTED_GDS) $(ROUTED_NETLIST) $(PNR_DIR)/final.spef $(VIEWS_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	@ls -l $(VIEWS_DIR)
+$(VIEWS_DIR)/arrival_func_%.txt: $(ROUTED_DEF) flow/clock_arrival.tcl constraints/func.sdc
+	$(call pnr_arrival,func,$*)
+
+$(VIEWS_DIR)/arrival_shift_%.txt: $(ROUTED_DEF) flow/clock_arrival.tcl constraints/shift.sdc
+	$(call pnr_arrival,shift,$*)
+
+views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(VIEW_ARRIVALS)
+
+# The package is gathered afresh each time, so nothing stale stays in it.
+handoff: views $(ROUTED_GDS) $(ROUTED_NETLIST) $(LIB_DIR)/removed.txt
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,rtl sim_models sdc library netlist lef gds liberty spef scan doc)
+	cp $(RTL_FILES) $(HANDOFF_DIR)/rtl/
+	printf 'rtl/%s\n' $(notdir $(RTL_FILES)) > $(HANDOFF_DIR)/rtl/files.f
+	cp $(CHECK_MODELS) $(HANDOFF_DIR)/sim_models/
+	printf 'sim_models/%s\n' $(notdir $(CHECK_MODELS)) > $(HANDOFF_DIR)/sim_models/files.f
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		python3 flow/handoff_sdc.py constraints/$$mode.sdc --arrivals $(VIEWS_DIR)/arrival_$${mode}_$$corner.txt \
+			--corner $$corner --out $(HANDOFF_DIR)/sdc/$${mode}_$$corner.sdc || exit 1; \
+	done; done
+	cp flow/restrict_lib.py $(LIB_DIR)/removed.txt $(HANDOFF_DIR)/library/
+	cp $(ROUTED_NETLIST) $(HANDOFF_DIR)/netlist/$(TOP).v
+	python3 flow/abstract_lef.py $(VIEWS_DIR)/$(TOP).lef --supply-shapes $(VIEWS_DIR)/m9_supply.txt \
+		--out $(HANDOFF_DIR)/lef/$(TOP).lef
+	cp $(ROUTED_GDS) $(HANDOFF_DIR)/gds/
+	cp $(VIEW_MODELS) $(HANDOFF_DIR)/liberty/
+	cp $(PNR_DIR)/final.spef $(HANDOFF_DIR)/spef/$(TOP).spef
+	python3 flow/scan_chains.py $(HANDOFF_DIR)/netlist/$(TOP).v --liberty $(PNR_LIB_FILES) --chains $(SCAN_CHAINS) \
+		--out $(HANDOFF_DIR)/scan/scan_chains.txt
+	cp doc/integration.rst doc/interface.rst doc/plan.rst $(HANDOFF_DIR)/doc/
+	cd $(HANDOFF_DIR) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "hand-off package: $(HANDOFF_DIR), $$(wc -l < $(HANDOFF_DIR)/MANIFEST.sha256) files in MANIFEST.sha256"
+
+# Read-back of the package as the top level will read it. The targets below
+# handoff-check take the package as it stands, so a test can point them at
+# a package of its own.
+handoff-check: handoff
+	$(MAKE) --no-print-directory handoff-top handoff-read handoff-timing
+
+# the abstract in a small top: two copies abutting, pin access and supply
+handoff-top:
+	$(call pnr_handoff_top)
+
+# netlist, constraints and parasitics with only the package and the kit
+handoff-read:
+	python3 flow/handoff_read.py --package $(HANDOFF_DIR) --kit $(KIT) --macros $(PNR_MACROS) \
+		--timer "taskset -c $(PNR_CPUS) sta -no_init -exit" --out $(HANDOFF_CHECK_DIR)/read
+
+# each model against flat timing of the routed block at SS and FF, and the
+# package's constraints against the committed ones
+handoff_libs = $(if $(filter slow,$(1)),$(PNR_LIB_FILES),$(PNR_FAST_LIB_FILES))
+HANDOFF_SLACKS := $(foreach kind,package committed model,$(foreach corner,slow fast,$(HANDOFF_CHECK_DIR)/slack_$(kind)_$(corner).txt))
+
+$(HANDOFF_CHECK_DIR)/wrapper.v: FORCE
+	@mkdir -p $(@D)
+	python3 flow/model_wrapper.py $(HANDOFF_DIR)/netlist/$(TOP).v --out $@
+
+$(HANDOFF_CHECK_DIR)/slack_package_%.txt: FORCE
+	$(call pnr_port_slack,flat,$*,$(HANDOFF_DIR)/sdc/func_$*.sdc,$(call handoff_libs,$*),$@)
+
+$(HANDOFF_CHECK_DIR)/slack_committed_%.txt: FORCE
+	$(call pnr_port_slack,flat,$*,constraints/func.sdc,$(call handoff_libs,$*),$@)
+
+$(HANDOFF_CHECK_DIR)/slack_model_%.txt: $(HANDOFF_CHECK_DIR)/wrapper.v FORCE
+	$(call pnr_port_slack,model,$*,$(HANDOFF_DIR)/sdc/func_$*.sdc,$(HANDOFF_DIR)/liberty/$(TOP)_$*.lib $(call handoff_libs,$*),$@)
+
+handoff-timing: $(HANDOFF_SLACKS)
+	python3 flow/slack_compare.py --mode model --out $(HANDOFF_CHECK_DIR)/models.rpt \
+		$(foreach corner,slow fast,--corner $(corner) $(HANDOFF_CHECK_DIR)/slack_package_$(corner).txt \
+		$(HANDOFF_CHECK_DIR)/slack_model_$(corner).txt)
+	python3 flow/slack_compare.py --mode constraints --out $(HANDOFF_CHECK_DIR)/constraints.rpt \
+		$(foreach corner,slow fast,--corner $(corner) $(HANDOFF_CHECK_DIR)/slack_committed_$(corner).txt \
+		$(HANDOFF_CHECK_DIR)/slack_package_$(corner).txt)
 
 # Sign-off of the routed block, then the project's own checks. Both run
 # whatever the other reports, and either failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
-signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) views
+signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-banned check-floorplan clock-report || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; exit $$status

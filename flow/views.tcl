@@ -40,11 +40,56 @@ foreach line $lines {
 }
 close $stripped
 
+# Parasitics before and after the constraints, as sign-off reads them, so
+# that the port budgets' reference register is chosen on wired arrivals
 set ::clock_tree_built 1
+read_spef $results/final.spef
 read_sdc $model_sdc
 read_spef $results/final.spef
 write_timing_model -library_name smmu_write_$corner $views/smmu_write_$corner.lib
 
+# The abstract, and the M9 supply shapes as built (net, box in um) to check
+# its supply pins against
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/smmu_write.lef
+
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set shapes [open $views/m9_supply.txt w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq "M9"} {
+            puts $shapes [format "%s %.3f %.3f %.3f %.3f" [$net getName] [expr {[$box xMin] / $units}] \
+              [expr {[$box yMin] / $units}] [expr {[$box xMax] / $units}] [expr {[$box yMax] / $units}]]
+          }
+          continue
+        }
+        # A via's layers are placed about its origin, which the box's lower
+        # left corner gives through the lowest layer shape.
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layers [$via getBoxes]
+        set left [tcl::mathfunc::min {*}[lmap layer $layers {$layer xMin}]]
+        set bottom [tcl::mathfunc::min {*}[lmap layer $layers {$layer yMin}]]
+        foreach layer $layers {
+          if {[[$layer getTechLayer] getName] ne "M9"} {
+            continue
+          }
+          set x [expr {[$box xMin] - $left}]
+          set y [expr {[$box yMin] - $bottom}]
+          puts $shapes [format "%s %.3f %.3f %.3f %.3f" [$net getName] [expr {($x + [$layer xMin]) / $units}] \
+            [expr {($y + [$layer yMin]) / $units}] [expr {($x + [$layer xMax]) / $units}] \
+            [expr {($y + [$layer yMax]) / $units}]]
+        }
+      }
+    }
+  }
+  close $shapes
 }
