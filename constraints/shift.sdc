@@ -23,15 +23,28 @@ set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
+# Their hold needs are typical figures too, so each is raised by a tenth
+# (5 ps on the 50 ps that every SRAM input wants).
+set_timing_derate -early -cell_check 1.10 $typical_only
+
 # Test controls
-# Shift mode: every scan flop takes its scan input, clock gates pass the
-# clock through their test enable, and test_mode holds the SRAMs idle.
+# test_mode holds the SRAMs' chip enables off for the whole test, so their
+# enable pins and the logic behind them are not timed here (they are in
+# func). scan_en is timed as an input with half the shift period, like the
+# other ports, so that the enable reaches every scan flop and clock gate
+# within the period at SS.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# Design rules
+# Data slews are held to a fifth of the core period at every corner, under
+# the library's 320 ps, and loads to the library's pin capacitance limits.
+# No fanout limit is set: slew and load bind first, and a limit reshapes the
+# tree builder's leaf clusters (64 sinks gave 50% more clock buffers).
+set_max_transition 250 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
