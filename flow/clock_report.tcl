@@ -45,10 +45,31 @@ proc slew {pin corner} {
   return [tcl::mathfunc::max 0.0 {*}$slews]
 }
 
+# Registers on port paths must sit within 5% of their clock's period of the
+# mean at every corner (62.5 ps on clk_core), as the port budgets count from
+# the mean. The flow stops 5 ps short of that, for the gap between its
+# extraction and sign-off's.
+set port_reserve 5.0
+set port_clock_pins {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
+  foreach clock_pin [get_pins -of_objects [get_property $pin instance] -filter "direction == input"] {
+    if {[sta::is_clock $clock_pin]} {
+      dict set port_clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} {
+    dict set port_clock_pins [get_full_name $pin] 1
+  }
+}
+set port_misses {}
+
 set report [open $results/reports/clock_$stage.rpt w]
 puts $report "clock tree of $stage, $wires; times in ps"
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  set port_limit [expr {0.05 * [get_property $clock period]}]
   foreach corner {slow fast typical} {
     set registers {}
     set macros {}
@@ -82,6 +103,18 @@ foreach clock [all_clocks] {
     set latest [tcl::mathfunc::max {*}[lmap item $registers {lindex $item 3}]]
     puts $report [format "%s %s: %d registers, insertion mean %.1f, from %.1f to %.1f, skew %.1f; early %.1f to late %.1f; worst slew %.1f at %s" \
       $name $corner [llength $registers] $mean $first $last [expr {$last - $first}] $earliest $latest $slew $slew_pin]
+    set port_items [lmap item $registers {
+      if {![dict exists $port_clock_pins [lindex $item 0]]} continue
+      list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+    }]
+    if {[llength $port_items] > 0} {
+      lassign [lindex [lsort -real -decreasing -index 0 $port_items] 0] offset pin
+      puts $report [format "%s %s: %d port registers, furthest %.1f from the mean at %s, %.1f inside the limit of %.1f" \
+        $name $corner [llength $port_items] $offset $pin [expr {$port_limit - $offset}] $port_limit]
+      if {$offset > $port_limit - $port_reserve} {
+        lappend port_misses "$corner $pin [format %.1f $offset]"
+      }
+    }
     foreach item $macros {
       lassign $item pin middle
       puts $report [format "%s %s:   SRAM %s at %.1f, %+.1f from the mean" $name $corner $pin $middle [expr {$middle - $mean}]]
@@ -90,3 +123,6 @@ foreach clock [all_clocks] {
 }
 close $report
 puts [exec cat $results/reports/clock_$stage.rpt]
+if {[llength $port_misses] > 0} {
+  error "clock report: port registers too far from the mean: [join $port_misses {, }]"
+}

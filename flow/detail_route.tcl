@@ -19,7 +19,6 @@ detailed_route \
   -bottom_routing_layer M2 \
   -top_routing_layer M7 \
   -output_drc $results/reports/route_drc_10.rpt \
-  -droute_time_limit 1500 \
   -verbose 1
 
 write_db $results/10_detail_route.odb

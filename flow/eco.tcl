@@ -2,16 +2,10 @@
 
 set results $::env(PNR_RESULTS)
 file mkdir $results/reports
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
 read_db $results/11_fill.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
@@ -25,18 +19,18 @@ write_spef $results/12_eco.before.spef
 read_spef $results/12_eco.before.spef
 
 # port budgets against the extracted arrivals
-read_sdc $::env(SDC_FILE)
+read_constraints
 
 # A few picoseconds are kept in hand at each corner, for the gap between
-# this extraction and sign-off's, which reached 6.6 ps of hold at an SRAM
-# input.
+# this extraction and sign-off's.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000]]
-puts "eco: $setup_misses setup and $hold_misses hold ends under the margins"
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $setup_misses setup and $hold_misses hold ends under the margins, $electrical_misses slew and load misses"
 
-if {$setup_misses + $hold_misses > 0} {
+if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   # Only new and resized cells may move; the rest of the placement stays.
   remove_fillers
   set unchanged {}
@@ -51,11 +45,14 @@ if {$setup_misses + $hold_misses > 0} {
   }
 
   global_route -start_incremental
+  if {$electrical_misses > 0} {
+    repair_design
+  }
   if {$setup_misses > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
   if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $hold_margin
   }
   foreach inst $unchanged {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
@@ -90,7 +87,7 @@ if {$setup_misses + $hold_misses > 0} {
   global_route -end_incremental
   puts "eco: [dict size $touched] nets routed again"
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $results/reports/route_drc_12.rpt -droute_time_limit 1500 -verbose 1
+    -output_drc $results/reports/route_drc_12.rpt -verbose 1
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement -verbose

@@ -1,16 +1,10 @@
 # Final database, DEF and netlist, then extraction and sign-off figures
 
 set results $::env(PNR_RESULTS)
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
 read_db $results/12_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_thread_count $::env(THREADS)
 
 # The database and DEF are written before extraction, which drops the
@@ -23,20 +17,16 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_AS
 # extraction, one rule set for both corners
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
+read_spef $results/final.spef
 
 # port budgets against the extracted arrivals
-read_sdc $::env(SDC_FILE)
+read_constraints
 
 file mkdir $results/reports
-report_checks -path_delay max -corner slow -group_path_count 1 -format end
-report_checks -path_delay min -corner slow -group_path_count 1 -format end
-report_checks -path_delay max -corner fast -group_path_count 1 -format end
-report_checks -path_delay min -corner fast -group_path_count 1 -format end
-report_tns -max
-report_tns -min
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout capacitance slew} > $results/reports/final_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout capacitance slew} > $results/reports/final_hold.rpt
+report_scenes
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} > $results/reports/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout capacitance slew} > $results/reports/final_hold.rpt
+report_checks -path_delay min -scenes shift_fast -to [get_pins -hierarchical */SI] -group_path_count 5 \
+  -fields {fanout capacitance slew} > $results/reports/final_shift_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -15,6 +15,7 @@ CORE_STEP = 1.08
 CORE_MARGIN_X = 1.08
 CORE_MARGIN_Y = 2 * CORE_MARGIN_X
 HALO = 2.0
+FROZEN_CORE_WIDTH = 133 * CORE_STEP
 TAP_ROW = 14.0
 MACRO_GAP = 0.2
 
@@ -252,11 +253,14 @@ def main():
     cell_area, macros, ports = read_inventory(inventory)
     macro_area = sum(macro['width'] * macro['height'] for macro in macros)
 
-    # Core from the cell and macro area, height twice the width. A width in
-    # steps of 1.08 um puts both core edges on the row, site and M4 grids.
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_width = snap(math.sqrt(core_area / ASPECT), CORE_STEP)
+    # The core was sized from the cell and macro area at 53% and frozen with
+    # the RTL. Half a percent more cell area would have moved it a step, so
+    # the width is fixed and the utilization only reported.
+    core_width = FROZEN_CORE_WIDTH
     core_height = ASPECT * core_width
+    print('floorplan: core %.2f x %.2f um, starting utilization %.1f%%, %.1f%% as sized' % (
+        core_width, core_height, 100 * (cell_area + macro_area) / (core_width * core_height),
+        100 * UTILIZATION))
     die_width = core_width + 2 * CORE_MARGIN_X
     die_height = core_height + 2 * CORE_MARGIN_Y
 

@@ -8,6 +8,7 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC := constraints/func.sdc
+PNR_SHIFT_SDC := constraints/shift.sdc
 PLACED_NETLIST := $(PNR_DIR)/6_detail_place.v
 PLACED_DEF := $(PNR_DIR)/6_detail_place.def
 
@@ -27,13 +28,13 @@ TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
 PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PNR_LEF_FILES)" \
 	LIB_FILES="$(PNR_LIB_FILES)" FAST_LIB_FILES="$(PNR_FAST_LIB_FILES)" \
 	TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIB_FILES)" NETLIST=$(PNR_NETLIST) \
-	SDC_FILE=$(PNR_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS)
+	SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS)
 
 .PHONY: place-report picture picture-routed check-floorplan
 
 # stamps
 $(PNR_DIR)/1_floorplan.sha: $(LIB_DIR)/removed.txt $(PNR_NETLIST) FORCE
-	$(call content_stamp,flow/floorplan.tcl flow/floorplan.py $(PNR_NETLIST) $(PNR_SDC) $(TECH_LEF) \
+	$(call content_stamp,flow/floorplan.tcl flow/floorplan.py $(PNR_NETLIST) $(PNR_SDC) $(PNR_SHIFT_SDC) $(TECH_LEF) \
 		$(PNR_LEF_FILES) $(PNR_LIB_FILES),$(PNR))
 
 $(PNR_DIR)/2_power_grid.sha: $(PNR_DIR)/1_floorplan.sha FORCE
@@ -95,9 +96,12 @@ $(PNR_DIR)/layout_routed.png: $(ROUTED_DEF) flow/picture.tcl
 	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail $(PNR_DIR)/picture_routed.log; exit 1; }
 
-# the README's picture, a small copy of the routed one
+# the README's pictures: the routed layout, and the cells' density per bin
 doc/images/layout.png: $(PNR_DIR)/layout_routed.png
-	convert $< -resize 360x -colors 64 -strip $@
+	convert $< -resize x1300 -colors 128 -strip $@
+
+doc/images/density.png: $(ROUTED_DEF) flow/density_picture.py
+	python3 flow/density_picture.py $(ROUTED_DEF) $@ --lef $(PNR_LEF_FILES)
 
 # floorplan and scan targets held against the placed design
 check-floorplan: place
@@ -120,10 +124,10 @@ $(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
 	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
 
 $(PNR_DIR)/8_repair.sha: $(PNR_DIR)/7_cts.sha FORCE
-	$(call content_stamp,flow/repair_timing.tcl $<)
+	$(call content_stamp,flow/repair_timing.tcl flow/scenes.tcl $<)
 
 $(PNR_DIR)/9_global_route.sha: $(PNR_DIR)/8_repair.sha FORCE
-	$(call content_stamp,flow/global_route.tcl $<)
+	$(call content_stamp,flow/global_route.tcl flow/scenes.tcl $<)
 
 $(PNR_DIR)/10_detail_route.sha: $(PNR_DIR)/9_global_route.sha FORCE
 	$(call content_stamp,flow/detail_route.tcl $<)
@@ -132,10 +136,10 @@ $(PNR_DIR)/11_fill.sha: $(PNR_DIR)/10_detail_route.sha FORCE
 	$(call content_stamp,flow/fill.tcl $<)
 
 $(PNR_DIR)/12_eco.sha: $(PNR_DIR)/11_fill.sha FORCE
-	$(call content_stamp,flow/eco.tcl $<)
+	$(call content_stamp,flow/eco.tcl flow/scenes.tcl $<)
 
 $(PNR_DIR)/final.sha: $(PNR_DIR)/12_eco.sha FORCE
-	$(call content_stamp,flow/final.tcl $<)
+	$(call content_stamp,flow/final.tcl flow/scenes.tcl $<)
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.sha | $(PNR_DIR)/6_detail_place.odb
 	$(call pnr_run,clock_tree)

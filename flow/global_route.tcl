@@ -2,16 +2,10 @@
 
 set results $::env(PNR_RESULTS)
 file mkdir $results/reports
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
 read_db $results/8_repair.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 
@@ -19,30 +13,38 @@ set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.15
 
+# M6 is the only horizontal layer over the SRAMs, which block M1 to M4, so
+# every net that crosses the SRAM column east to west takes it there, between
+# the macro grid's straps. Its wires run straight and reach no pins, so M6
+# keeps nothing in hand (at 5% the counter SRAMs' corner overflowed).
+set_global_routing_layer_adjustment M6 0.0
+
 global_route -congestion_report_file $results/reports/congestion_9.rpt -verbose
 estimate_parasitics -global_routing
 
 # port budgets against the routed estimate
-read_sdc $::env(SDC_FILE)
-report_checks -path_delay max -corner slow -group_path_count 1 -format end
-report_checks -path_delay min -corner fast -group_path_count 1 -format end
+read_constraints
+report_scenes
 
 # repair on the routed estimate
-repair_design
+# Extracted wires read slews up to 10% above the estimate.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 # A margin just under zero repairs the ends that miss and pads no others.
-# The ECO stage keeps a few picoseconds on extracted wires.
 repair_timing -hold -hold_margin -0.1 -max_buffer_percent 10
 detailed_placement
 global_connect
 check_placement -verbose
 
-# The cells moved, so every net is routed again.
+# The cells moved, so every net is routed again. Detailed routing starts
+# only from a global route without overflow.
+file delete $results/reports/congestion_9.rpt
 global_route -congestion_report_file $results/reports/congestion_9.rpt -verbose
+if {[file exists $results/reports/congestion_9.rpt] && [file size $results/reports/congestion_9.rpt] > 0} {
+  error "global route: overflow left, see $results/reports/congestion_9.rpt"
+}
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 1 -format end
-report_checks -path_delay min -corner fast -group_path_count 1 -format end
-report_tns -max
+report_scenes
 report_design_area
 
 # The kit's technology LEF has no antenna rules, so this finds nothing

@@ -11,4 +11,5 @@ set hidden {}
 foreach layer {M1 M2 M8 M9 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 600 {*}$hidden $::env(PICTURE_FILE)
+save_image -width 700 {*}$hidden $::env(PICTURE_FILE)
+

@@ -5,15 +5,17 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $results/4_global_place.odb
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+define_scene shift -mode shift -liberty $::env(LIB_FILES)
+set_mode func
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 
 # scan_en tree
 # The placer's repeaters on scan_en go, and the enable gets a buffer tree of
 # its own. Every load is a scan flop's or clock gate's enable, so none may
-# see it inverted. The constraints hold scan_en constant in both modes, which
-# keeps it out of repair unless the case ports are asked for.
+# see it inverted. The shift mode times scan_en, so repair builds its tree.
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -65,7 +67,7 @@ puts "repair design: scan_en drives [llength $sinks] pins, [llength $repeaters] 
 
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports
+repair_design
 global_connect
 
 write_db $results/5_repair_design.odb
