@@ -301,5 +301,5 @@ handoff-timing: $(HANDOFF_SLACKS)
 .PHONY: signoff
 signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-banned check-floorplan clock-report || status=1; \
+	$(MAKE) -k --no-print-directory checks check-banned check-floorplan clock-report || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; exit $$status
