@@ -3,7 +3,7 @@ smmu_write integration notes
 ==============================
 
 ``smmu_write`` is a hardened block of about 50,000 cells and ten SRAM macros,
-with a die of about 142.6 x 285.1 um, one for each x8 PCIe Gen5 root port. It
+with a die of 145.80 x 291.60 um, one for each x8 PCIe Gen5 root port. It
 sits between the root port's controller (west) and the interconnect (east),
 with its register ring, clocks, resets and scan on the south edge. These notes
 say what the top level has to provide and what it gets. The ports and their
@@ -11,35 +11,133 @@ behaviour are specified in *smmu_write interface*, and the floorplan and
 budgets are derived in *smmu_write: stage-2 write translation block*, sections
 Floorplan and Timing budgets.
 
-Hand-off views
-==============
+Hand-off package
+================
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``:
+``make handoff`` gathers the package from a clean checkout into
+``build/handoff/``, afresh each time, and lists every file with its SHA-256
+checksum in ``MANIFEST.sha256`` (``sha256sum -c MANIFEST.sha256`` in the
+folder checks a copy). ``make handoff-check`` then reads it back as the top
+level will. The package holds:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 16 84
 
-   * - View
+   * - Folder
      - Contents
-   * - GDS
-     - the routed block with the macros merged
-   * - LEF
-     - abstract with the signal pins, obstructions on M1 to M8 over the
-       whole outline, and the M9 supply pins
-   * - Liberty
-     - timing views at SS, TT and FF, with the ports' arcs against the
-       clocks as the block's registers see them
-   * - netlist
-     - the final Verilog netlist with the scan chains stitched
-   * - SPEF
-     - parasitics of the routed block, for flat timing at the top
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
+   * - ``rtl/``
+     - the RTL, and ``files.f``, which lists it in compile order with paths
+       from the package's top folder
+   * - ``sim_models/``
+     - simulation models of the five SRAM macros and of the clock-gate cell,
+       for simulating the RTL, listed in ``files.f``. They are not for
+       synthesis.
+   * - ``sdc/``
+     - the constraints of each mode at each corner, ``func_slow.sdc`` to
+       ``shift_fast.sdc``, with the port budgets as plain numbers
+   * - ``library/``
+     - ``restrict_lib.py``, which builds the restricted library from the kit,
+       and ``removed.txt``, the cells it removes with the reason for each
+   * - ``netlist/``
+     - ``smmu_write.v``, the routed netlist with the scan chains stitched,
+       without taps and fillers
+   * - ``lef/``
+     - ``smmu_write.lef``, the abstract: signal pins on the west, east and
+       south edges, the M9 supply pins, and blockages on M1 to M8 over the
+       whole outline. M9 has no blockage, because the block's only M9 metal
+       is its supply pins.
+   * - ``gds/``
+     - ``smmu_write.gds``, the routed block merged with the cells' layouts.
+       The SRAMs stay empty cells, since the kit has no layout of them.
+   * - ``liberty/``
+     - timing models of the functional mode at SS (``smmu_write_slow.lib``,
+       0.63 V, 100 C), TT (``_typical``, 0.70 V, 25 C) and FF (``_fast``,
+       0.77 V, 0 C)
+   * - ``spef/``
+     - ``smmu_write.spef``, the parasitics of the routed block
+   * - ``scan/``
+     - ``scan_chains.txt``, the ports, clock, length and order of each chain
+   * - ``doc/``
+     - these notes, *smmu_write interface* and *smmu_write: stage-2 write
+       translation block*
 
-Figures that rest on the macros' typical-only views (SRAM timing and power)
-are estimates, and so are the timing views' arcs through the macros.
+The kit's cells come from the restricted library, which the top builds with
+``python3 library/restrict_lib.py --platform $FLOW_HOME/platforms/asap7 --out
+DIR``. It writes a Liberty file for each Vt and corner
+(``asap7_restricted_RVT_SS.lib`` and so on) and a LEF for each Vt. The SRAMs'
+views are the kit's own (``fakeram*.lib`` and ``.lef``).
+
+Reading the constraints
+-----------------------
+
+Each file in ``sdc/`` holds one mode at one corner. It needs the kit's cells
+and the SRAMs' Liberty loaded, because the input drivers and the SRAMs'
+derates name them, and nothing else. The committed constraints count every
+port budget from the clock arrival at a register of the block, which the
+sign-off flow finds while it reads them. The package's files count from the
+clock port instead: each delay takes in the clock arrival at the register
+nearest the mean, with the 5% derate, late for an input's ``-max`` and an
+output's ``-min`` and early otherwise. At SS, for example, an egress input
+has its 812 ps outside plus 332.4 ps, so ``set_input_delay -clock clk_core
+-max 1144.4``. The head of each file gives the arrivals that it used.
+
+The block is read with its parasitics after the constraints::
+
+    read_liberty DIR/asap7_restricted_RVT_SS.lib   ;# and LVT, SLVT, the SRAMs
+    read_verilog netlist/smmu_write.v
+    link_design smmu_write
+    read_sdc sdc/func_slow.sdc
+    read_spef spef/smmu_write.spef
+
+On the routed block the package's files give exactly the input slacks of
+the committed constraints. Outputs come out 6 to 19 ps worse (run 13),
+because sign-off credits the part of the clock tree that a launching
+register shares with the reference register, and a register outside the
+block shares none of it.
+
+Timing models
+-------------
+
+The models are written from the routed block after its parasitics are read,
+under the functional constraints that sign-off reads, without the input
+drivers, one corner a session. Their setup and hold arcs include the
+block's derates, but their clock-to-output arcs do not, so the top derates
+the block's instance by 5%, early and late, like any cell. Without that
+derate the outputs read 12 to 34 ps better than flat timing (run 13).
+
+Every port of the models was compared with flat timing of the routed block,
+in the same constraints (``make handoff-check``, run 13). The differences,
+model minus flat slack in ps, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths
+     - SS
+     - FF
+   * - input to register, setup
+     - -4.2 to +0.2
+     - -4.0 to +0.1
+   * - input to register, hold
+     - -0.3 to +2.9
+     - -0.2 to +3.0
+   * - register to output, setup
+     - -0.6 to -0.2
+     - -0.4 to -0.1
+   * - register to output, hold
+     - -0.3 to +0.2
+     - -0.2 to +0.1
+
+An input's hold reads up to 3 ps better on the model than flat (at
+``ing_bready``), so the top keeps that much margin on the block's input
+hold or times the block flat. The worst path of every port starts or ends
+at a flop and passes no SRAM, so no arc of the models rests on the SRAMs'
+typical-only views. Paths to and from the SRAMs stay inside the block, and
+their figures are estimates. The models are of the functional mode only:
+scan shift is timed flat, with the netlist, the parasitics and
+``shift_*.sdc``.
 
 Clocks
 ======
@@ -60,10 +158,29 @@ Clocks
      - asynchronous to ``clk_core``, pin beside the ring pins
 
 The port budgets count from the mean arrival of the clock at the block's
-registers, so the top aligns its partners' clocks with that arrival. The
-Liberty views give the block's insertion delay. No clock is divided inside
-the block, and every port is timed against ``clk_core`` except the ring ports
-and ``rst_ring_n``, which are timed against ``clk_ring``.
+registers, so the top aligns its partners' clocks with that arrival. No
+clock is divided inside the block, and every port is timed against
+``clk_core`` except the ring ports and ``rst_ring_n``, which are timed against
+``clk_ring``. The insertion delay from each clock pin to the registers, with
+the pin driven by a BUFx4, is given below in ps, from the project's clock
+report on run 08's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 307.3 mean, 262.5 to 335.3, skew 72.8
+     - 230.9 mean, 197.5 to 251.7, skew 54.2
+     - 188.7 mean, 161.7 to 205.5, skew 43.8
+   * - ``clk_ring``
+     - 132.6 mean, 129.0 to 134.4, skew 5.4
+     - 102.0 mean, 98.2 to 103.5, skew 5.4
+     - 84.5 mean, 80.4 to 86.3, skew 5.8
 
 Resets and their links
 ======================
@@ -119,6 +236,18 @@ Pins
 
 The pins sit on the die edge, 1.08 um outside the core on the west and east
 and 2.16 um on the south. The LEF view gives their exact places.
+
+With its origin on a 0.192 um grid, the common pitch of M4 to M7, a copy
+has every pin on the platform's tracks. Copies can be stacked in pairs that
+abut at their north edges, which have no pins, with the upper copy mirrored
+(MX) and its origin 291.60 um above the lower one's, so that both south
+edges face a channel. The mirrored copy's M5, M6 and M7 pins stay on the
+tracks, but its M4 pins lie 24 nm off them, because the block is a whole
+number of M4 pitches tall. The top then adds a second M4 track pattern
+through them, at a y offset of 0.036 um and the platform's 0.048 um pitch.
+No position of a mirrored copy puts both its M4 and its M6 pins on one
+pattern. ``make handoff-check`` builds such a pair from the LEF view and
+finds a way into every pin of both copies (run 13).
 
 Every output that crosses to a partner comes from a flop near its pin. The
 root-port controller sits west and the interconnect's home node lies across
@@ -203,9 +332,13 @@ Scan
 
 There are 17 chains of SDFH flops, stitched by location. Chains 0 to 15 are
 on ``clk_core`` and chain 16 on ``clk_ring``, and no chain mixes the clocks.
-Each core chain holds about a sixteenth of the core flops. ``scan_in[k]``
-feeds chain k and ``scan_out[k]`` ends it. ``scan_en`` reaches every flop
-through its own buffer tree.
+``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. ``scan_en`` reaches
+every flop through its own buffer tree. In run 08's netlist the core chains
+hold 1,065 to 1,073 flops each and the ring chain 136. Every flop passes on
+the complement of what it holds, so a chain of odd length inverts.
+``scan/scan_chains.txt`` is traced from the routed netlist and gives each
+chain's ports, clock and length, then its flops in shift order with the
+polarity of each.
 
 What the top must guarantee
 ===========================

@@ -8,3 +8,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 07_head_load_and_stacks,2026-12-22 14:05,final (sign-off),62.1,0,7.4,,0,24506,59.8,6097,682df38,head loads only written entries; four-cut macro stacks: DRC clean but IR drop 3.09% at the register file; figures from sign-off; overflow not kept
 08_hold_and_stacks,2026-12-22 15:31,final (sign-off),75.6,0,4.6,26,0,24373,59.5,3618,57b715f,SIGNOFF PASS; input gates tapped up the tree; constraints read after each estimate; split macro stacks; figures from sign-off
 09_placed_timing,2026-12-22 16:00,6_detail_place,54.4,0,7.0,1,0,,,,5f20b27,placed timing by kind of path on the flow of run 08; ideal clocks; area not taken at this stage
+13_handoff_package,2026-12-22 17:45,hand-off package of run 08's layout,,,,,,,,,57b715f,package built and read back; constraints read with only the package and the kit; abstract pair reached every pin given a second M4 track pattern; models within 4.2 ps of flat
