@@ -2,8 +2,8 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had no part in it and who
-worked from the requirements and the plan alone. The first review found R1 to
+The plan was reviewed twice, each time by reading the requirements and the
+plan alone, with nothing run. The first review found R1 to
 R22, the second, after those fixes, found S1 to S6. Each finding came with a
 concrete failing case, and the plan and *smmu_write interface* were fixed
 before the RTL. The design as described in *smmu_write: stage-2 write
