@@ -10,23 +10,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
-# Extraction as sign-off does it, with the via resistances of its rules.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/12_eco.before.spef
+# Extraction as sign-off does it, by OpenROAD on the DEF. The router's own
+# extractor reads the same wires differently (in run 08, 5.6 ps more hold at
+# an SRAM input and 10 ps less setup), so it is not used.
+write_def $results/12_eco.before.def
+exec env EXTRACT_DEF=$results/12_eco.before.def EXTRACT_SPEF=$results/12_eco.before.spef \
+  openroad -no_init -no_splash -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl \
+  > $results/12_eco.extract.log 2>@1
 read_spef $results/12_eco.before.spef
 
 # port budgets against the extracted arrivals
 read_constraints
 
-# A few picoseconds are kept in hand at each corner, for the gap between
-# this extraction and sign-off's.
+# On the same parasitics the router's timer reads up to 1.3 ps more hold than
+# sign-off's at port inputs, whose reference register it picks over both
+# corners at once, so 2 ps of hold are kept in hand.
 set setup_margin 10
-set hold_margin 3
-set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000]]
-set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000]]
+set hold_margin 2
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]]
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]]
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $setup_misses setup and $hold_misses hold ends under the margins, $electrical_misses slew and load misses"
 
@@ -51,8 +53,17 @@ if {$setup_misses + $hold_misses + $electrical_misses > 0} {
   if {$setup_misses > 0} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
+  # The margin goes into the hold uncertainty (the SDC's 8 ps) for the
+  # repair, which then mends only the ends under it. A positive -hold_margin
+  # pads ends that already meet it too, 700 of them here.
   if {$hold_misses > 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    foreach mode {func shift} {
+      set_mode $mode
+      set_clock_uncertainty -hold [expr {8 + $hold_margin}] [all_clocks]
+    }
+    set_mode func
+    repair_timing -hold -hold_margin -0.1
+    read_constraints
   }
   foreach inst $unchanged {
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {

@@ -7,16 +7,16 @@ set ::clock_tree_built 1
 read_constraints
 set_thread_count $::env(THREADS)
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 write_db $results/final.odb
 write_def $results/final.def
 
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $results/final.v
 
-# extraction, one rule set for both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
+# Sign-off's extraction of the final DEF, one for every corner because the
+# rules hold a single model.
+exec env EXTRACT_DEF=$results/final.def EXTRACT_SPEF=$results/final.spef \
+  openroad -no_init -no_splash -threads $::env(THREADS) -exit $::env(FLOW_DIR)/extract.tcl \
+  > $results/final.extract.log 2>@1
 read_spef $results/final.spef
 
 # port budgets against the extracted arrivals

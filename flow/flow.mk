@@ -136,10 +136,10 @@ $(PNR_DIR)/11_fill.sha: $(PNR_DIR)/10_detail_route.sha FORCE
 	$(call content_stamp,flow/fill.tcl $<)
 
 $(PNR_DIR)/12_eco.sha: $(PNR_DIR)/11_fill.sha FORCE
-	$(call content_stamp,flow/eco.tcl flow/scenes.tcl $<)
+	$(call content_stamp,flow/eco.tcl flow/extract.tcl flow/scenes.tcl $<)
 
 $(PNR_DIR)/final.sha: $(PNR_DIR)/12_eco.sha FORCE
-	$(call content_stamp,flow/final.tcl flow/scenes.tcl $<)
+	$(call content_stamp,flow/final.tcl flow/extract.tcl flow/scenes.tcl $<)
 
 $(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.sha | $(PNR_DIR)/6_detail_place.odb
 	$(call pnr_run,clock_tree)

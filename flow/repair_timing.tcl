@@ -19,7 +19,7 @@ read_constraints
 report_scenes
 
 # setup, then hold
-# Every SRAM input wants about 60 ps of hold at each corner, and the
+# Every SRAM input wants 55 ps of hold at each corner, and the
 # smallest buffer left is BUFx2, so hold repair adds a few thousand cells.
 # The margin covers the estimate's gap to extracted wires.
 # Extracted wires read slews up to 10% above the estimate.
