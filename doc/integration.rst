@@ -31,8 +31,9 @@ level will. The package holds:
        from the package's top folder
    * - ``sim_models/``
      - simulation models of the five SRAM macros and of the clock-gate cell,
-       for simulating the RTL, listed in ``files.f``. They are not for
-       synthesis.
+       for simulating the RTL, with the package in which the SRAM models
+       count their accesses. ``files.f`` lists them in compile order, ahead
+       of ``rtl/files.f``. They are not for synthesis.
    * - ``sdc/``
      - the constraints of each mode at each corner, ``func_slow.sdc`` to
        ``shift_fast.sdc``, with the port budgets as plain numbers

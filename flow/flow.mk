@@ -213,6 +213,10 @@ VIEW_MODES := func shift
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEW_ARRIVALS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_$(mode)_$(corner).txt))
 HANDOFF_SITE_LEF := $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# The SRAM models count their accesses in the bench's package, which is
+# compiled ahead of them.
+HANDOFF_SIM_MODELS = $(wildcard tb/macros/macro_bench.sv) $(foreach macro,$(PNR_MACROS),tb/macros/$(macro).sv) \
+	$(sort $(wildcard tb/cells/*.sv))
 
 .PHONY: views handoff handoff-check handoff-top handoff-read handoff-timing
 
@@ -235,8 +239,8 @@ handoff: views $(ROUTED_GDS) $(ROUTED_NETLIST) $(LIB_DIR)/removed.txt
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,rtl sim_models sdc library netlist lef gds liberty spef scan doc)
 	cp $(RTL_FILES) $(HANDOFF_DIR)/rtl/
 	printf 'rtl/%s\n' $(notdir $(RTL_FILES)) > $(HANDOFF_DIR)/rtl/files.f
-	cp $(CHECK_MODELS) $(HANDOFF_DIR)/sim_models/
-	printf 'sim_models/%s\n' $(notdir $(CHECK_MODELS)) > $(HANDOFF_DIR)/sim_models/files.f
+	cp $(HANDOFF_SIM_MODELS) $(HANDOFF_DIR)/sim_models/
+	printf 'sim_models/%s\n' $(notdir $(HANDOFF_SIM_MODELS)) > $(HANDOFF_DIR)/sim_models/files.f
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 		python3 flow/handoff_sdc.py constraints/$$mode.sdc --arrivals $(VIEWS_DIR)/arrival_$${mode}_$$corner.txt \
 			--corner $$corner --out $(HANDOFF_DIR)/sdc/$${mode}_$$corner.sdc || exit 1; \
