@@ -251,3 +251,79 @@ test lands, and none of them says that a test passes. Results are in runs/.
        waiting write, which reaches T3 (with replays) before another
        message enters.
      - bench run sync (continuous messages and writes, both progress)
+
+Closure findings
+================
+
+After the first sign-off (run 08), the constraints, flow and run records were
+read again as a block owner reads them at hand-off, with nothing run. L1 to L9
+are what that read found, and the last column names the run or check that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The limits gained the outline as a goal (at most 42,520 um2) and name
+       the ring chain's scan pair as timed on ``clk_ring``.
+     - minor
+     - The project's copy of the limits follows them.
+     - sign-off check lock; goal die_area_um2 (run 15)
+   * - L2
+     - Three layout options were the router's own, not OpenROAD's, and one
+       made routing depend on wall-clock time.
+     - moderate
+     - The scan-enable tree comes from the shift mode, routing has no time
+       limit, and the ECO puts its hold margin into the uncertainty.
+     - run 14
+   * - L3
+     - ``scan_en`` was held in both modes, so its tree was timed in none;
+       repair and the ECO read only ``func``; the SDCs set no design rules.
+     - moderate
+     - Shift times ``scan_en`` as an input. Repair, ECO and the final report
+       read both modes. Both SDCs set a 250 ps slew limit.
+     - run 14; sign-off checks slack and electrical in shift
+   * - L4
+     - Clock gates and SRAM clocks were moved up the tree on estimated wires,
+       and port registers sat 45.7 ps from the mean against 62.5 ps.
+     - moderate
+     - Gate moves dropped, SRAM moves kept, each by a routed comparison. The
+       clock report checks the port registers at every corner.
+     - run 14; clock report in ``make signoff``
+   * - L5
+     - The flow's extraction read up to 6.6 ps more hold than sign-off's, and
+       the SRAMs' hold needs rest on typical views.
+     - serious
+     - The ECO times on OpenROAD's extraction, as sign-off does. SRAM hold
+       checks are derated by 10%.
+     - runs 12 and 14
+   * - L6
+     - Detailed routing started with 26 overflowed edges.
+     - moderate
+     - M6, the only horizontal layer over the SRAMs, keeps no reserve. The
+       stage stops on any overflow.
+     - run 14
+   * - L7
+     - The drop of 1.43% rested on one bump alignment.
+     - moderate
+     - Drop shown at the pattern shifted by half its pitch and with the feed
+       from the M9 pins; sign-off judges the worst alignment.
+     - run 11
+   * - L8
+     - Seven mutants survived without a test, the routed netlist was proved
+       equal only in part, and 728 extra cells had no cause.
+     - moderate
+     - Counts run and macro access checks; equivalence of the final
+       netlist in ``make signoff``; the rise traced to a remapping.
+     - bench run counts; routed equivalence record; run 10
+   * - L9
+     - Several figures in the README had no run behind them.
+     - minor
+     - Sign-off recorded at the head, and every figure names its run.
+     - run 15

@@ -9,3 +9,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 08_hold_and_stacks,2026-12-22 15:31,final (sign-off),75.6,0,4.6,26,0,24373,59.5,3618,57b715f,SIGNOFF PASS; input gates tapped up the tree; constraints read after each estimate; split macro stacks; figures from sign-off
 09_placed_timing,2026-12-22 16:00,6_detail_place,54.4,0,7.0,1,0,,,,5f20b27,placed timing by kind of path on the flow of run 08; ideal clocks; area not taken at this stage
 13_handoff_package,2026-12-22 17:45,hand-off package of run 08's layout,,,,,,,,,57b715f,package built and read back; constraints read with only the package and the kit; abstract pair reached every pin given a second M4 track pattern; models within 4.2 ps of flat
+14_modes_routing_tree,2026-12-22 19:20,final (sign-off),48.8,0,5.1,0,0,,59.8,3987,a17ab72,all sign-off checks pass but record; both modes in repair; M6 without reserve; input-gate taps dropped; ECO on OpenROAD extraction
