@@ -101,89 +101,62 @@ reason = "core reset and initialization state into clk_ring, so ring accesses ar
 mode = "func"
 # Bumps of the top level: 16 um pads in a checkerboard of VDD and VSS, rows
 # 50 um apart, each rail's bumps 51.84 um apart across. A bump feeds the M9
-# straps of its rail under the pad, at three points along each.
+# straps of its rail under the pad, at three points along each. The block's
+# place under the bumps is not known, so each rail is fed at the alignment
+# that gave it the largest drop of those that run 11 measured.
 # written by signoff/bump_sources.py
+# VDD bumps shifted by 29.16 um in x and 0.00 um in y
+# VSS bumps shifted by 29.16 um in x and 25.00 um in y
 sources.VDD = [
-  ["M9", 5.32, 19.00], ["M9", 5.32, 25.00], ["M9", 5.32, 31.00], ["M9", 11.80, 19.00],
-  ["M9", 11.80, 25.00], ["M9", 11.80, 31.00], ["M9", 18.28, 19.00], ["M9", 18.28, 25.00],
-  ["M9", 18.28, 31.00], ["M9", 57.16, 19.00], ["M9", 57.16, 25.00], ["M9", 57.16, 31.00],
-  ["M9", 63.64, 19.00], ["M9", 63.64, 25.00], ["M9", 63.64, 31.00], ["M9", 70.12, 19.00],
-  ["M9", 70.12, 25.00], ["M9", 70.12, 31.00], ["M9", 109.00, 19.00], ["M9", 109.00, 25.00],
-  ["M9", 109.00, 31.00], ["M9", 115.48, 19.00], ["M9", 115.48, 25.00], ["M9", 115.48, 31.00],
-  ["M9", 121.96, 19.00], ["M9", 121.96, 25.00], ["M9", 121.96, 31.00], ["M9", 31.24, 69.00],
-  ["M9", 31.24, 75.00], ["M9", 31.24, 81.00], ["M9", 37.72, 69.00], ["M9", 37.72, 75.00],
-  ["M9", 37.72, 81.00], ["M9", 44.20, 69.00], ["M9", 44.20, 75.00], ["M9", 44.20, 81.00],
-  ["M9", 83.08, 69.00], ["M9", 83.08, 75.00], ["M9", 83.08, 81.00], ["M9", 89.56, 69.00],
-  ["M9", 89.56, 75.00], ["M9", 89.56, 81.00], ["M9", 96.04, 69.00], ["M9", 96.04, 75.00],
-  ["M9", 96.04, 81.00], ["M9", 134.92, 69.00], ["M9", 134.92, 75.00], ["M9", 134.92, 81.00],
-  ["M9", 141.40, 69.00], ["M9", 141.40, 75.00], ["M9", 141.40, 81.00], ["M9", 5.32, 119.00],
-  ["M9", 5.32, 125.00], ["M9", 5.32, 131.00], ["M9", 11.80, 119.00], ["M9", 11.80, 125.00],
-  ["M9", 11.80, 131.00], ["M9", 18.28, 119.00], ["M9", 18.28, 125.00], ["M9", 18.28, 131.00],
-  ["M9", 57.16, 119.00], ["M9", 57.16, 125.00], ["M9", 57.16, 131.00], ["M9", 63.64, 119.00],
-  ["M9", 63.64, 125.00], ["M9", 63.64, 131.00], ["M9", 70.12, 119.00], ["M9", 70.12, 125.00],
-  ["M9", 70.12, 131.00], ["M9", 109.00, 119.00], ["M9", 109.00, 125.00], ["M9", 109.00, 131.00],
-  ["M9", 115.48, 119.00], ["M9", 115.48, 125.00], ["M9", 115.48, 131.00], ["M9", 121.96, 119.00],
-  ["M9", 121.96, 125.00], ["M9", 121.96, 131.00], ["M9", 31.24, 169.00], ["M9", 31.24, 175.00],
-  ["M9", 31.24, 181.00], ["M9", 37.72, 169.00], ["M9", 37.72, 175.00], ["M9", 37.72, 181.00],
-  ["M9", 44.20, 169.00], ["M9", 44.20, 175.00], ["M9", 44.20, 181.00], ["M9", 83.08, 169.00],
-  ["M9", 83.08, 175.00], ["M9", 83.08, 181.00], ["M9", 89.56, 169.00], ["M9", 89.56, 175.00],
-  ["M9", 89.56, 181.00], ["M9", 96.04, 169.00], ["M9", 96.04, 175.00], ["M9", 96.04, 181.00],
-  ["M9", 134.92, 169.00], ["M9", 134.92, 175.00], ["M9", 134.92, 181.00], ["M9", 141.40, 169.00],
-  ["M9", 141.40, 175.00], ["M9", 141.40, 181.00], ["M9", 5.32, 219.00], ["M9", 5.32, 225.00],
-  ["M9", 5.32, 231.00], ["M9", 11.80, 219.00], ["M9", 11.80, 225.00], ["M9", 11.80, 231.00],
-  ["M9", 18.28, 219.00], ["M9", 18.28, 225.00], ["M9", 18.28, 231.00], ["M9", 57.16, 219.00],
-  ["M9", 57.16, 225.00], ["M9", 57.16, 231.00], ["M9", 63.64, 219.00], ["M9", 63.64, 225.00],
-  ["M9", 63.64, 231.00], ["M9", 70.12, 219.00], ["M9", 70.12, 225.00], ["M9", 70.12, 231.00],
-  ["M9", 109.00, 219.00], ["M9", 109.00, 225.00], ["M9", 109.00, 231.00], ["M9", 115.48, 219.00],
-  ["M9", 115.48, 225.00], ["M9", 115.48, 231.00], ["M9", 121.96, 219.00], ["M9", 121.96, 225.00],
-  ["M9", 121.96, 231.00], ["M9", 31.24, 269.00], ["M9", 31.24, 275.00], ["M9", 31.24, 281.00],
-  ["M9", 37.72, 269.00], ["M9", 37.72, 275.00], ["M9", 37.72, 281.00], ["M9", 44.20, 269.00],
-  ["M9", 44.20, 275.00], ["M9", 44.20, 281.00], ["M9", 83.08, 269.00], ["M9", 83.08, 275.00],
-  ["M9", 83.08, 281.00], ["M9", 89.56, 269.00], ["M9", 89.56, 275.00], ["M9", 89.56, 281.00],
-  ["M9", 96.04, 269.00], ["M9", 96.04, 275.00], ["M9", 96.04, 281.00], ["M9", 134.92, 269.00],
-  ["M9", 134.92, 275.00], ["M9", 134.92, 281.00], ["M9", 141.40, 269.00], ["M9", 141.40, 275.00],
-  ["M9", 141.40, 281.00],
+  ["M9", 37.72, 19.00], ["M9", 37.72, 25.00], ["M9", 37.72, 31.00], ["M9", 44.20, 19.00],
+  ["M9", 44.20, 25.00], ["M9", 44.20, 31.00], ["M9", 89.56, 19.00], ["M9", 89.56, 25.00],
+  ["M9", 89.56, 31.00], ["M9", 96.04, 19.00], ["M9", 96.04, 25.00], ["M9", 96.04, 31.00],
+  ["M9", 141.40, 19.00], ["M9", 141.40, 25.00], ["M9", 141.40, 31.00], ["M9", 11.80, 69.00],
+  ["M9", 11.80, 75.00], ["M9", 11.80, 81.00], ["M9", 18.28, 69.00], ["M9", 18.28, 75.00],
+  ["M9", 18.28, 81.00], ["M9", 63.64, 69.00], ["M9", 63.64, 75.00], ["M9", 63.64, 81.00],
+  ["M9", 70.12, 69.00], ["M9", 70.12, 75.00], ["M9", 70.12, 81.00], ["M9", 115.48, 69.00],
+  ["M9", 115.48, 75.00], ["M9", 115.48, 81.00], ["M9", 121.96, 69.00], ["M9", 121.96, 75.00],
+  ["M9", 121.96, 81.00], ["M9", 37.72, 119.00], ["M9", 37.72, 125.00], ["M9", 37.72, 131.00],
+  ["M9", 44.20, 119.00], ["M9", 44.20, 125.00], ["M9", 44.20, 131.00], ["M9", 89.56, 119.00],
+  ["M9", 89.56, 125.00], ["M9", 89.56, 131.00], ["M9", 96.04, 119.00], ["M9", 96.04, 125.00],
+  ["M9", 96.04, 131.00], ["M9", 141.40, 119.00], ["M9", 141.40, 125.00], ["M9", 141.40, 131.00],
+  ["M9", 11.80, 169.00], ["M9", 11.80, 175.00], ["M9", 11.80, 181.00], ["M9", 18.28, 169.00],
+  ["M9", 18.28, 175.00], ["M9", 18.28, 181.00], ["M9", 63.64, 169.00], ["M9", 63.64, 175.00],
+  ["M9", 63.64, 181.00], ["M9", 70.12, 169.00], ["M9", 70.12, 175.00], ["M9", 70.12, 181.00],
+  ["M9", 115.48, 169.00], ["M9", 115.48, 175.00], ["M9", 115.48, 181.00], ["M9", 121.96, 169.00],
+  ["M9", 121.96, 175.00], ["M9", 121.96, 181.00], ["M9", 37.72, 219.00], ["M9", 37.72, 225.00],
+  ["M9", 37.72, 231.00], ["M9", 44.20, 219.00], ["M9", 44.20, 225.00], ["M9", 44.20, 231.00],
+  ["M9", 89.56, 219.00], ["M9", 89.56, 225.00], ["M9", 89.56, 231.00], ["M9", 96.04, 219.00],
+  ["M9", 96.04, 225.00], ["M9", 96.04, 231.00], ["M9", 141.40, 219.00], ["M9", 141.40, 225.00],
+  ["M9", 141.40, 231.00], ["M9", 11.80, 269.00], ["M9", 11.80, 275.00], ["M9", 11.80, 281.00],
+  ["M9", 18.28, 269.00], ["M9", 18.28, 275.00], ["M9", 18.28, 281.00], ["M9", 63.64, 269.00],
+  ["M9", 63.64, 275.00], ["M9", 63.64, 281.00], ["M9", 70.12, 269.00], ["M9", 70.12, 275.00],
+  ["M9", 70.12, 281.00], ["M9", 115.48, 269.00], ["M9", 115.48, 275.00], ["M9", 115.48, 281.00],
+  ["M9", 121.96, 269.00], ["M9", 121.96, 275.00], ["M9", 121.96, 281.00],
 ]
 sources.VSS = [
-  ["M9", 28.00, 19.00], ["M9", 28.00, 25.00], ["M9", 28.00, 31.00], ["M9", 34.48, 19.00],
-  ["M9", 34.48, 25.00], ["M9", 34.48, 31.00], ["M9", 40.96, 19.00], ["M9", 40.96, 25.00],
-  ["M9", 40.96, 31.00], ["M9", 79.84, 19.00], ["M9", 79.84, 25.00], ["M9", 79.84, 31.00],
-  ["M9", 86.32, 19.00], ["M9", 86.32, 25.00], ["M9", 86.32, 31.00], ["M9", 92.80, 19.00],
-  ["M9", 92.80, 25.00], ["M9", 92.80, 31.00], ["M9", 131.68, 19.00], ["M9", 131.68, 25.00],
-  ["M9", 131.68, 31.00], ["M9", 138.16, 19.00], ["M9", 138.16, 25.00], ["M9", 138.16, 31.00],
-  ["M9", 144.64, 19.00], ["M9", 144.64, 25.00], ["M9", 144.64, 31.00], ["M9", 2.08, 69.00],
-  ["M9", 2.08, 75.00], ["M9", 2.08, 81.00], ["M9", 8.56, 69.00], ["M9", 8.56, 75.00],
-  ["M9", 8.56, 81.00], ["M9", 15.04, 69.00], ["M9", 15.04, 75.00], ["M9", 15.04, 81.00],
-  ["M9", 53.92, 69.00], ["M9", 53.92, 75.00], ["M9", 53.92, 81.00], ["M9", 60.40, 69.00],
-  ["M9", 60.40, 75.00], ["M9", 60.40, 81.00], ["M9", 66.88, 69.00], ["M9", 66.88, 75.00],
-  ["M9", 66.88, 81.00], ["M9", 105.76, 69.00], ["M9", 105.76, 75.00], ["M9", 105.76, 81.00],
-  ["M9", 112.24, 69.00], ["M9", 112.24, 75.00], ["M9", 112.24, 81.00], ["M9", 118.72, 69.00],
-  ["M9", 118.72, 75.00], ["M9", 118.72, 81.00], ["M9", 28.00, 119.00], ["M9", 28.00, 125.00],
-  ["M9", 28.00, 131.00], ["M9", 34.48, 119.00], ["M9", 34.48, 125.00], ["M9", 34.48, 131.00],
-  ["M9", 40.96, 119.00], ["M9", 40.96, 125.00], ["M9", 40.96, 131.00], ["M9", 79.84, 119.00],
-  ["M9", 79.84, 125.00], ["M9", 79.84, 131.00], ["M9", 86.32, 119.00], ["M9", 86.32, 125.00],
-  ["M9", 86.32, 131.00], ["M9", 92.80, 119.00], ["M9", 92.80, 125.00], ["M9", 92.80, 131.00],
-  ["M9", 131.68, 119.00], ["M9", 131.68, 125.00], ["M9", 131.68, 131.00], ["M9", 138.16, 119.00],
-  ["M9", 138.16, 125.00], ["M9", 138.16, 131.00], ["M9", 144.64, 119.00], ["M9", 144.64, 125.00],
-  ["M9", 144.64, 131.00], ["M9", 2.08, 169.00], ["M9", 2.08, 175.00], ["M9", 2.08, 181.00],
-  ["M9", 8.56, 169.00], ["M9", 8.56, 175.00], ["M9", 8.56, 181.00], ["M9", 15.04, 169.00],
-  ["M9", 15.04, 175.00], ["M9", 15.04, 181.00], ["M9", 53.92, 169.00], ["M9", 53.92, 175.00],
-  ["M9", 53.92, 181.00], ["M9", 60.40, 169.00], ["M9", 60.40, 175.00], ["M9", 60.40, 181.00],
-  ["M9", 66.88, 169.00], ["M9", 66.88, 175.00], ["M9", 66.88, 181.00], ["M9", 105.76, 169.00],
-  ["M9", 105.76, 175.00], ["M9", 105.76, 181.00], ["M9", 112.24, 169.00], ["M9", 112.24, 175.00],
-  ["M9", 112.24, 181.00], ["M9", 118.72, 169.00], ["M9", 118.72, 175.00], ["M9", 118.72, 181.00],
-  ["M9", 28.00, 219.00], ["M9", 28.00, 225.00], ["M9", 28.00, 231.00], ["M9", 34.48, 219.00],
-  ["M9", 34.48, 225.00], ["M9", 34.48, 231.00], ["M9", 40.96, 219.00], ["M9", 40.96, 225.00],
-  ["M9", 40.96, 231.00], ["M9", 79.84, 219.00], ["M9", 79.84, 225.00], ["M9", 79.84, 231.00],
-  ["M9", 86.32, 219.00], ["M9", 86.32, 225.00], ["M9", 86.32, 231.00], ["M9", 92.80, 219.00],
-  ["M9", 92.80, 225.00], ["M9", 92.80, 231.00], ["M9", 131.68, 219.00], ["M9", 131.68, 225.00],
-  ["M9", 131.68, 231.00], ["M9", 138.16, 219.00], ["M9", 138.16, 225.00], ["M9", 138.16, 231.00],
-  ["M9", 144.64, 219.00], ["M9", 144.64, 225.00], ["M9", 144.64, 231.00], ["M9", 2.08, 269.00],
-  ["M9", 2.08, 275.00], ["M9", 2.08, 281.00], ["M9", 8.56, 269.00], ["M9", 8.56, 275.00],
-  ["M9", 8.56, 281.00], ["M9", 15.04, 269.00], ["M9", 15.04, 275.00], ["M9", 15.04, 281.00],
-  ["M9", 53.92, 269.00], ["M9", 53.92, 275.00], ["M9", 53.92, 281.00], ["M9", 60.40, 269.00],
-  ["M9", 60.40, 275.00], ["M9", 60.40, 281.00], ["M9", 66.88, 269.00], ["M9", 66.88, 275.00],
-  ["M9", 66.88, 281.00], ["M9", 105.76, 269.00], ["M9", 105.76, 275.00], ["M9", 105.76, 281.00],
-  ["M9", 112.24, 269.00], ["M9", 112.24, 275.00], ["M9", 112.24, 281.00], ["M9", 118.72, 269.00],
-  ["M9", 118.72, 275.00], ["M9", 118.72, 281.00],
+  ["M9", 34.48, 6.00], ["M9", 40.96, 6.00], ["M9", 86.32, 6.00], ["M9", 92.80, 6.00],
+  ["M9", 138.16, 6.00], ["M9", 144.64, 6.00], ["M9", 8.56, 44.00], ["M9", 8.56, 50.00],
+  ["M9", 8.56, 56.00], ["M9", 15.04, 44.00], ["M9", 15.04, 50.00], ["M9", 15.04, 56.00],
+  ["M9", 60.40, 44.00], ["M9", 60.40, 50.00], ["M9", 60.40, 56.00], ["M9", 66.88, 44.00],
+  ["M9", 66.88, 50.00], ["M9", 66.88, 56.00], ["M9", 112.24, 44.00], ["M9", 112.24, 50.00],
+  ["M9", 112.24, 56.00], ["M9", 118.72, 44.00], ["M9", 118.72, 50.00], ["M9", 118.72, 56.00],
+  ["M9", 34.48, 94.00], ["M9", 34.48, 100.00], ["M9", 34.48, 106.00], ["M9", 40.96, 94.00],
+  ["M9", 40.96, 100.00], ["M9", 40.96, 106.00], ["M9", 86.32, 94.00], ["M9", 86.32, 100.00],
+  ["M9", 86.32, 106.00], ["M9", 92.80, 94.00], ["M9", 92.80, 100.00], ["M9", 92.80, 106.00],
+  ["M9", 138.16, 94.00], ["M9", 138.16, 100.00], ["M9", 138.16, 106.00], ["M9", 144.64, 94.00],
+  ["M9", 144.64, 100.00], ["M9", 144.64, 106.00], ["M9", 8.56, 144.00], ["M9", 8.56, 150.00],
+  ["M9", 8.56, 156.00], ["M9", 15.04, 144.00], ["M9", 15.04, 150.00], ["M9", 15.04, 156.00],
+  ["M9", 60.40, 144.00], ["M9", 60.40, 150.00], ["M9", 60.40, 156.00], ["M9", 66.88, 144.00],
+  ["M9", 66.88, 150.00], ["M9", 66.88, 156.00], ["M9", 112.24, 144.00], ["M9", 112.24, 150.00],
+  ["M9", 112.24, 156.00], ["M9", 118.72, 144.00], ["M9", 118.72, 150.00], ["M9", 118.72, 156.00],
+  ["M9", 34.48, 194.00], ["M9", 34.48, 200.00], ["M9", 34.48, 206.00], ["M9", 40.96, 194.00],
+  ["M9", 40.96, 200.00], ["M9", 40.96, 206.00], ["M9", 86.32, 194.00], ["M9", 86.32, 200.00],
+  ["M9", 86.32, 206.00], ["M9", 92.80, 194.00], ["M9", 92.80, 200.00], ["M9", 92.80, 206.00],
+  ["M9", 138.16, 194.00], ["M9", 138.16, 200.00], ["M9", 138.16, 206.00], ["M9", 144.64, 194.00],
+  ["M9", 144.64, 200.00], ["M9", 144.64, 206.00], ["M9", 8.56, 244.00], ["M9", 8.56, 250.00],
+  ["M9", 8.56, 256.00], ["M9", 15.04, 244.00], ["M9", 15.04, 250.00], ["M9", 15.04, 256.00],
+  ["M9", 60.40, 244.00], ["M9", 60.40, 250.00], ["M9", 60.40, 256.00], ["M9", 66.88, 244.00],
+  ["M9", 66.88, 250.00], ["M9", 66.88, 256.00], ["M9", 112.24, 244.00], ["M9", 112.24, 250.00],
+  ["M9", 112.24, 256.00], ["M9", 118.72, 244.00], ["M9", 118.72, 250.00], ["M9", 118.72, 256.00],
 ]
