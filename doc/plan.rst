@@ -952,25 +952,37 @@ Power
 -----
 
 Power uses the M1 rails with M2 followpins, and straps only on M8 and M9.
-The straps on both layers are 1.6 um wide, in VDD and VSS pairs at a 10.8 um
-pitch (the two nets 3.8 um apart). The M9 straps run the full height to the
-die edge and are the block's supply pins. Via stacks with cuts at a 0.114 um
-pitch go from each M9 strap down to every rail it crosses and to every
-macro supply bar of its net beneath it.
+The M9 straps are 1.6 um wide and run the full height to the die edge, where
+they are the block's supply pins. Each net has one every 6.48 um, VSS from
+x = 2.08 um and VDD 3.24 um east of each VSS strap, which gives 23 VSS and 22
+VDD straps. M8 has a 0.23 um strap over every rail, of the rail's own net,
+from the west edge to the east edge, 0.04 um from its neighbours. Via stacks
+with cuts at a 0.114 um pitch go from each M9 strap down to every rail of its
+net that it crosses and to every macro supply bar of its net beneath it. An
+M8 strap is cut around a macro's stack of the other net, and over the macros,
+where no rail stack joins M8 to M9, a row of V8 cuts joins them wherever
+straps of one net cross. This is the grid of run 08's layout.
 
-Every macro must have at least one VDD and one VSS strap over it. The DB,
-TLB, CTX and WC macros are 16.7 um wide or more and always do. CNT0 and
-CNT1 are 8.36 um wide, less than the 9.2 um between two VDD straps, so the
-floorplan check confirms it for them. At x 66.9 the straps at x 66.8 to 68.4
-and x 72.2 to 73.8, one of each net, cross them.
+Every macro must have at least one VDD and one VSS strap over it, which the
+floorplan check confirms. The DB, TLB, CTX and WC macros are 16.7 um wide or
+more and always do. CNT0 and CNT1 are 8.36 um wide and lie at x 68.69 to
+77.05 um, where the VDD straps at x 70.12 and 76.60 um and the VSS strap at
+x 73.36 um cross them. In run 08 both VDD straps have stacks on every VDD bar
+of the register files.
 
 The static drop is held to 3% a rail at the typical corner (0.7 V), which is
-21 mV. Because the M9 pins run the full height, the drop is what lies between
-M9 and the loads. The estimate below uses the kit's layer and via
-resistances (about 70, 46 and 20 ohm/um for minimum M1, M2 and M4 wires, so
-5.1 ohm/um for a 0.096 um supply bar, and 46 ohm for a single-cut stack from
-M9 to M4), 4 mW in each macro and 20 mW in the cells (an estimate, to be
-replaced by the measured workload power).
+21 mV, with 4 mW added to each macro. The top level's bumps are taken as
+16 um pads in a checkerboard of VDD and VSS, in rows 50 um apart, each rail's
+bumps 51.84 um apart across and shifted by half that from row to row. A bump
+feeds each M9 strap of its rail whose centre lies under the pad, at three
+points 6 um apart along the strap, so it feeds three straps when it is
+centred on one and two when it is centred between two. The block sits at
+sixteen places on the die, so the pattern can lie anywhere over it.
+
+The estimate below uses the kit's layer and via resistances as sign-off
+sets them (5.1 ohm/um for a 0.096 um M4 supply bar, 46 ohm for a single-cut
+stack from M9 to M4, 27.8 ohm/um for an M1 rail and its M2 followpin in
+parallel) and run 08's power.
 
 .. list-table::
    :header-rows: 1
@@ -979,28 +991,33 @@ replaced by the measured workload power).
    * - Place
      - Arithmetic
      - Drop
-   * - CNT0 or CNT1
-     - 4 mW / 0.7 V = 5.7 mA over 19 VDD bars, 0.30 mA a bar. The stack
-       (about 13 cuts, 3.6 ohm) drops 1.1 mV, and the bar, fed at its west
-       end, carries the current 6.8 um east: 0.30 mA x 5.1 ohm/um x 6.8 um / 2
-       = 5.2 mV
-     - 6.3 mV
-   * - DB macro
-     - 5.7 mA over 62 VDD bars and three straps. A bar carries 2.8 uA/um, and
-       its 7.7 um end beyond the last strap drops 2.8 uA x 5.1 x 7.7 x 7.7 / 2
-     - 0.5 mV
-   * - cell rows
-     - 28.6 mA over 26,000 um2 gives 0.59 uA for each um of VDD rail. A
-       10.8 um rail segment fed at both ends (27.8 ohm/um for M1 and M2 in
-       parallel) drops 0.59 uA x 27.8 x 10.8 x 10.8 / 8 = 0.24 mV, and its
-       stack a little more
-     - 0.3 mV
+   * - CNT0 or CNT1, from M9
+     - (4.5 mW from the workload + 4 mW) / 0.7 V = 12.1 mA over 19 VDD bars,
+       0.64 mA a bar. Sign-off's solver draws a bar's current at the middle
+       of the macro, about 2.5 um from the stack at x 70.12 um and 3.5 um from
+       the one at x 76.38 um, so the bar is 7.4 ohm and drops 4.8 mV. The
+       larger stack current (0.37 mA through 14 cuts, 3.3 ohm) adds 1.2 mV
+     - 6.0 mV
+   * - cell rows, from M9
+     - 31 mA over 26,000 um2 gives 0.65 uA for each um of VDD rail. A
+       6.48 um rail segment fed at both ends drops
+       0.65 uA x 27.8 x 6.48 x 6.48 / 8 = 0.1 mV, and its stack a little more
+     - 0.2 mV
 
-The worst point, at the register files, is about 6 mV, under a third of the
-limit (estimate). The 4 mW in so small a macro, fed from one strap near its
-west side, is what sets it. In the chip the top level's own drop up to our M9
-pins adds to ours, as *smmu_write integration notes*, section Power,
-explains.
+With every M9 strap fed along its length, sign-off measured 6.0 mV (0.86%)
+at the register files on VDD and 4.8 mV (0.68%) on VSS (run 11), as the
+estimate gives. Fed from the bumps, the register files' current must also
+spread from the nearest feed points through M9 and M8, which adds 4 to 6 mV
+depending on where the pattern lies. Over the eight alignments of run 11 (the
+pattern shifted by half a bump pitch across, half a row pitch up, half a
+strap pitch across, and their sums) the drop lay between 1.43% and 1.75% on
+VDD and between 1.14% and 1.33% on VSS, always at a register file. VDD is
+worst with the pattern 29.16 um east of run 08's, where the nearest VDD bumps
+lie about 20 um east and 30 um north of the register files and each feeds
+only two straps, and VSS with it 29.16 um east and 25 um north. The sign-off configuration feeds each rail
+at its worst alignment, so the sign-off figure is the worst case that was
+found. In the chip the top level's own drop up to our M9 pins adds to ours,
+as *smmu_write integration notes*, section Power, explains.
 
 Clock tree
 ----------
