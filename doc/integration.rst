@@ -303,10 +303,18 @@ The top's own M9 straps run over the block in line with these pins (same
 pitch, offset and width), which connects them along their whole length. These
 are the figures of run 08's layout, and the LEF view gives the exact shapes.
 
-The block's static drop is held to 3% a rail, measured from its M9 pins with
-4 mW in each macro. The drops of the levels add, so the top must hold its
-own drop, from its supply to the block's M9 pins, to what is left of the
-chip's budget after our 3%.
+The block's static drop is held to 3% a rail, with 4 mW in each macro.
+Sign-off feeds the M9 pins from the top's bumps, taken as 16 um pads in a
+checkerboard of VDD and VSS, in rows 50 um apart with each rail's bumps
+51.84 um apart across, and a bump feeds the pins of its rail under the pad.
+Because the block's place under the bumps is not known, each rail is judged
+at the worst of eight alignments of that pattern, which gave 1.75% (12.2 mV)
+on VDD and 1.33% (9.3 mV) on VSS in run 11, both at the register files of the
+sync unit. With every M9 pin fed along its whole length, as the top's own
+straps do, the drop was 0.86% on VDD and 0.68% on VSS (run 11). A top whose
+bumps differ from this pattern should measure the block's drop again at its
+own bump places. The drops of the levels add, so the top must hold its own drop, from its supply to the
+block's M9 pins, to what is left of the chip's budget after our 3%.
 
 Constraints by mode
 ===================
