@@ -313,8 +313,9 @@ on VDD and 1.33% (9.3 mV) on VSS in run 11, both at the register files of the
 sync unit. With every M9 pin fed along its whole length, as the top's own
 straps do, the drop was 0.86% on VDD and 0.68% on VSS (run 11). A top whose
 bumps differ from this pattern should measure the block's drop again at its
-own bump places. The drops of the levels add, so the top must hold its own drop, from its supply to the
-block's M9 pins, to what is left of the chip's budget after our 3%.
+own bump places. The drops of the levels add, so the top must hold its own
+drop, from its supply to the block's M9 pins, to what is left of the chip's
+budget after our 3%.
 
 Constraints by mode
 ===================
