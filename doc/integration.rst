@@ -164,7 +164,7 @@ clock is divided inside the block, and every port is timed against
 ``clk_core`` except the ring ports and ``rst_ring_n``, which are timed against
 ``clk_ring``. The insertion delay from each clock pin to the registers, with
 the pin driven by a BUFx4, is given below in ps, from the project's clock
-report on run 08's layout:
+report on the layout of run 15 (the released layout, also that of run 14):
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +175,18 @@ report on run 08's layout:
      - TT
      - FF
    * - ``clk_core``
-     - 307.3 mean, 262.5 to 335.3, skew 72.8
-     - 230.9 mean, 197.5 to 251.7, skew 54.2
-     - 188.7 mean, 161.7 to 205.5, skew 43.8
+     - 305.9 mean, 288.9 to 327.4, skew 38.4
+     - 229.9 mean, 215.3 to 246.7, skew 31.4
+     - 187.7 mean, 173.6 to 205.0, skew 31.5
    * - ``clk_ring``
-     - 132.6 mean, 129.0 to 134.4, skew 5.4
-     - 102.0 mean, 98.2 to 103.5, skew 5.4
-     - 84.5 mean, 80.4 to 86.3, skew 5.8
+     - 168.2 mean, 163.3 to 171.2, skew 7.8
+     - 128.2 mean, 125.4 to 130.0, skew 4.6
+     - 105.7 mean, 104.0 to 107.3, skew 3.2
+
+The registers on port paths sit within 16.8 ps of the mean at every corner
+by that report, and within 21.5 ps by sign-off's clocks check, against 5% of
+the period (62.5 ps). The SRAMs are clocked 30 to 67 ps before the mean at
+SS, for their 55 ps of hold.
 
 Resets and their links
 ======================
@@ -301,7 +306,8 @@ at x = 5.32 um, which gives 23 VSS and 22 VDD pins. Under them, M8 holds a
 west edge to the east edge, so the top routes no supply over the block on M8.
 The top's own M9 straps run over the block in line with these pins (same
 pitch, offset and width), which connects them along their whole length. These
-are the figures of run 08's layout, and the LEF view gives the exact shapes.
+are the figures of run 15's layout, whose grid is that of run 08, and the LEF
+view gives the exact shapes.
 
 The block's static drop is held to 3% a rail, with 4 mW in each macro.
 Sign-off feeds the M9 pins from the top's bumps, taken as 16 um pads in a
@@ -333,9 +339,11 @@ Constraints by mode
        bounded to 1.25 ns of data path, with no hold check, and each such
        bound has its written reason in the SDC.
    * - ``shift``
-     - both clocks 10 ns, ``test_mode`` and ``scan_en`` held at 1, every port
-       at 5 ns outside. The clock gates pass the clock, and the macros are
-       disabled.
+     - both clocks 10 ns, ``test_mode`` held at 1, every port at 5 ns
+       outside, ``scan_en`` among them. ``scan_en`` is timed as data, so its
+       tree to every scan flop and clock gate must settle within the period.
+       The clock gates pass the clock through their test enable, and the
+       macros are disabled.
 
 Scan
 ====
@@ -343,8 +351,8 @@ Scan
 There are 17 chains of SDFH flops, stitched by location. Chains 0 to 15 are
 on ``clk_core`` and chain 16 on ``clk_ring``, and no chain mixes the clocks.
 ``scan_in[k]`` feeds chain k and ``scan_out[k]`` ends it. ``scan_en`` reaches
-every flop through its own buffer tree. In run 08's netlist the core chains
-hold 1,065 to 1,073 flops each and the ring chain 136. Every flop passes on
+every flop through its own buffer tree. In run 15's netlist the core chains
+hold 1,064 to 1,073 flops each and the ring chain 136. Every flop passes on
 the complement of what it holds, so a chain of odd length inverts.
 ``scan/scan_chains.txt`` is traced from the routed netlist and gives each
 chain's ports, clock and length, then its flops in shift order with the
