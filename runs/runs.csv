@@ -10,3 +10,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 09_placed_timing,2026-12-22 16:00,6_detail_place,54.4,0,7.0,1,0,,,,5f20b27,placed timing by kind of path on the flow of run 08; ideal clocks; area not taken at this stage
 13_handoff_package,2026-12-22 17:45,hand-off package of run 08's layout,,,,,,,,,57b715f,package built and read back; constraints read with only the package and the kit; abstract pair reached every pin given a second M4 track pattern; models within 4.2 ps of flat
 14_modes_routing_tree,2026-12-22 19:20,final (sign-off),48.8,0,5.1,0,0,,59.8,3987,a17ab72,all sign-off checks pass but record; both modes in repair; M6 without reserve; input-gate taps dropped; ECO on OpenROAD extraction
+11_ir_alignment,2026-12-22 19:45,IR check only on run 08's layout,,,,,,,,,57b715f,static drop at eight bump alignments and with the M9 pins fed along their length; worst 1.75% VDD and 1.33% VSS at the register files; each rail's worst alignment now in the sign-off configuration
