@@ -11,3 +11,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 13_handoff_package,2026-12-22 17:45,hand-off package of run 08's layout,,,,,,,,,57b715f,package built and read back; constraints read with only the package and the kit; abstract pair reached every pin given a second M4 track pattern; models within 4.2 ps of flat
 14_modes_routing_tree,2026-12-22 19:20,final (sign-off),48.8,0,5.1,0,0,,59.8,3987,a17ab72,all sign-off checks pass but record; both modes in repair; M6 without reserve; input-gate taps dropped; ECO on OpenROAD extraction
 11_ir_alignment,2026-12-22 19:45,IR check only on run 08's layout,,,,,,,,,57b715f,static drop at eight bump alignments and with the M9 pins fed along their length; worst 1.75% VDD and 1.33% VSS at the register files; each rail's worst alignment now in the sign-off configuration
+15_recorded_signoff,2026-12-22 20:02,final (sign-off),48.8,0,5.1,0,0,,59.8,3987,46b19db,SIGNOFF PASS with --record; IR at each rail's worst bump alignment; layout of run 14
