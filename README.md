@@ -11,66 +11,76 @@ is acknowledged once every write translated before it has completed. Registers
 sit on a ring at 200 MHz. The block is closed on ASAP7 at 800 MHz with a
 restricted cell list, about 50,000 cells and ten SRAM macros, placed flat.
 
-![Routed layout of smmu_write, run 08](doc/images/layout.png)
+![Routed layout of smmu_write, run 15](doc/images/layout_small.png)
+
+A larger picture of the routed layout is in `doc/images/layout.png`, and the
+cells' placement density in `doc/images/density.png` (both of run 15).
 
 ## Targets and results
 
-Figures are from run 08 (`runs/08_hold_and_stacks.rst`), the full sign-off
-run on the routed layout built by `make signoff` from commit 57b715f, except
-where another source is named. The block is one flat level, so its sign-off
-timing is the flat timing. SRAM timing and power rest on the kit's typical-only
-SRAM views, so figures that touch the SRAMs are estimates.
+Figures are from run 15 (`runs/15_recorded_signoff.rst`), the recorded
+sign-off run of the layout that `make signoff` builds at commit 46b19db,
+except where another source is named. The block is one flat level, so its
+sign-off timing is the flat timing. SRAM timing and power rest on the kit's
+typical-only SRAM views, so figures that touch the SRAMs are estimates.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +75.6 ps slack (func) |
-| Hold at FF, 8 ps uncertainty | met | +4.6 ps slack (func), +4.6 ps (shift) |
-| Ring clock 200 MHz, scan shift 100 MHz | met | 5 ns met in func; shift setup slack 4.19 ns |
-| Port budgets (egress 812 ps, read master and invalidation 560 ps, ingress 500 ps, ring 2.5 ns) | met from the mean clock arrival | met; port registers within 45.7 ps of the mean |
-| SLVT share of instances | at most 28% | 2.7% (project check, run 08) |
-| Outline | 2:1 at 53% starting utilization | die 145.80 x 291.60 um (42,515 um2), 53.3% |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +48.8 ps slack (func) |
+| Hold at FF, 8 ps uncertainty | met | +5.1 ps slack (func and shift) |
+| Ring clock 200 MHz, scan shift 100 MHz | met | 5 ns met in func; shift setup slack 3.72 ns, `scan_en` timed |
+| Port budgets (egress 812 ps, read master and invalidation 560 ps, ingress 500 ps, ring 2.5 ns) | met from the mean clock arrival | met; port registers within 21.5 ps of the mean (limit 62.5 ps) |
+| SLVT share of instances | at most 28% | 0.8% (project check) |
+| Outline | 2:1 at 53% starting utilization, at most 42,520 um2 | die 145.80 x 291.60 um (42,515 um2), 53.3% |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 |
-| Static IR drop, 4 mW in each macro | 3% per rail | 1.43% (10.0 mV) |
-| Cells | about 50,000 | 51,613 logic cells at `TRACKER_DEPTH` = 48 |
+| Static IR drop, 4 mW in each macro | 3% per rail | 1.75% VDD, 1.33% VSS, each at its worst bump alignment (run 11) |
+| Cells | about 50,000 | 51,338 logic cells at `TRACKER_DEPTH` = 48 (51,492 with buffers and ties) |
 | TLB-hit throughput | at least 0.99 beats a cycle | 1.00 (bench run workload) |
 | Sync acknowledge after the last B | at most 6 cycles | 4 cycles (bench run sync) |
-| Sync counter update | one cycle, with bypass | back-to-back completions and issues of one slot in bench run sync; worst uncontended acknowledge 4 cycles |
-| DRC | no class beyond a stock block's | 0 markers judged; 74,239 markers in rules that stock blocks also break |
+| Sync counter update | one cycle, with bypass | back-to-back completions and issues of one slot in bench run sync; counts carried across every bit in bench run counts |
+| DRC | no class beyond a stock block's | 0 markers judged; 70,551 markers in rules that stock blocks also break |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) |
 | Line and branch coverage | at least 90% | 99.7% and 99.7% |
-| Mutants killed | | 86.7% of all, 80.0% of control (survivors under State) |
-| Power at 800 MHz, bench workload | | 89.8 mW, of which 67.9 mW in the macros |
-| Hold buffers (review finding R21) | 2,000 to 4,000 | 3,618 |
+| Mutants killed | | 96.7% of all, 85.0% of control (survivors under State) |
+| Power at 800 MHz, bench workload | | 88.1 mW, of which 68.0 mW in the macros |
+| Global-route overflow at detailed routing | none | 0 (run 14) |
+| Hold buffers (review finding R21) | 2,000 to 4,000 | 3,987 (run 14) |
 
 ## State
 
-The block is signed off. The full sign-off run of run 08, on the layout that
-`make signoff` built from 57b715f, gave SIGNOFF PASS in the functional and
-scan-shift modes at the slow, typical and fast corners, with extracted
-parasitics and 5% OCV, and the project's own checks passed. `signoff/pending`
-is empty, and `runs/signoff.csv` holds that run's figures. A second run of
-the command on the same build, without recording, passed all 29 checks, the
-record check among them.
+The block is signed off. Run 15, `make signoff SIGNOFF_FLAGS=--record` at
+46b19db, gave SIGNOFF PASS in the functional and scan-shift modes at the slow,
+typical and fast corners, with extracted parasitics and 5% OCV, against the
+limits with the die-area goal. The project's own checks passed, and the final
+routed netlist was proved equal to the RTL with scan held off.
+`signoff/pending` is empty.
+
+The closure round after run 08 is in `doc/design_review.rst` as L1 to L9 and
+in runs 10 to 15. Both modes are now repaired, `scan_en` is timed in shift,
+detailed routing starts without overflow, the flow's ECO times on the same
+extraction as sign-off, and the drop is judged at the worst bump alignment.
 
 These are open or rest on assumptions:
 
-- The SRAMs have typical-only timing views (derated by 10%), so the figures of
-  paths, power and drop that touch them are estimates.
+- The SRAMs have typical-only timing views (derated by 10% on delay and on
+  their hold checks), so the figures of paths, power and drop that touch them
+  are estimates.
 - The IR drop assumes the top level's bumps as 16 um pads in a checkerboard of
-  VDD and VSS, rows 50 um apart (`signoff/bump_sources.py`).
+  VDD and VSS, rows 50 um apart. Eight alignments were run (run 11), not a
+  full sweep, and neither bump resistance nor dynamic drop is modelled.
 - The DRC deck ran on 90 of the die's 450 windows, as sign-off draws them.
-- Eight mutants survive: high bits of the 64-bit counters, the TLB SRAM enable
-  held on, the order of the acknowledge arbiter (which the specification
-  leaves free), an extra walk-cache read, the TLB's new-frame flag and the
-  ring's settle counter. The settle-counter mutant is equivalent (the count
-  still reaches 2 after two cycles). No better test has been written for the
-  others yet.
-- The routed netlist equals the RTL by sign-off's check with scan off; 691 of
-  its 54,721 compare points rest on random cycles.
-- The last RTL change raised the count to 51,613 logic cells, 3.2% above the
-  aim of 50,000.
-- The flow's extraction read up to 6.6 ps more hold than sign-off's at one
-  SRAM input; the ECO stage keeps 10 ps in hand for that gap.
+- Four mutants survive, and none can be killed by a test: two change only the
+  order of acknowledges due together, which the specification leaves free
+  (shown by a small proof, not committed), and the ring's settle counter and
+  the TLB's new-frame flag are equivalent (`doc/plan.rst`, Testbench). The
+  plan said until this round that due acknowledges leave oldest first, while
+  the RTL takes the entries in turn; the plan now states the order as free.
+- Sign-off's own RTL check compares 715 of 54,721 points by random cycles; the
+  project's equivalence step proves the final netlist in full with scan off.
+- Logic cells are 2.7% above the aim of 50,000; the rise of run 10 is a
+  remapping by synthesis, not logic (`runs/10_cell_count.rst`).
+- A mirrored copy of the block needs a second M4 track pattern at the top,
+  since its pins land 24 nm off the platform's tracks (run 13).
 
 The RTL is frozen at commit ebde19d, with the die outline of 145.80 x
 291.60 um (42,515 um2) at 53.3% starting utilization. After the freeze an RTL
@@ -79,9 +89,10 @@ change needs a reason from a report, a review finding or a failing test.
 The project's own checks, run by `make signoff` after the sign-off command,
 cover what the command does not measure: a scan shift through all 17 chains,
 a four-state run in which no control output is unknown after reset, the SLVT
-share, the floorplan and scan targets of the placed design, and the banned
-cells in every stage's netlist and in the GDS. Their tests, each seen to fail
-on a bad input, run in `make test`.
+share, the floorplan and scan targets of the placed design, the banned cells
+in every stage's netlist and in the GDS, the port registers' clock arrival at
+every corner, and the equivalence of the final netlist. Their tests, each seen
+to fail on a bad input, run in `make test`.
 
 ## Layout of the repository
 
@@ -109,13 +120,16 @@ It runs the project's tests, the sign-off command's bench, coverage and mutant
 checks, the flow through placement with the floorplan, banned-cell and
 equivalence checks, and the early sign-off of the placed design.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, writes the
-hand-off views (abstract LEF, a Liberty model for each corner, netlist, SPEF,
-GDS and both modes' SDC) to `build/views/`, runs the sign-off command and
-the project's own checks, and reports the insertion delay and skew of the
-clock trees at every register and SRAM. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`. `make model` runs the protocol models outside CI, and
-`make doc/images/layout.png` draws the picture above from the routed DEF.
+`make signoff` rebuilds every result from a clean checkout to GDS, builds the
+hand-off package in `build/handoff/` (RTL, constraints of both modes with
+plain port budgets, the restricted-library script, netlist, abstract LEF,
+GDS, Liberty at SS, TT and FF, SPEF, scan chains, integration notes and a
+manifest; `make handoff` builds it alone and `make handoff-check` reads it
+back), runs the sign-off command and the project's own checks, and reports the
+insertion delay and skew of the clock trees at every register and SRAM.
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
+model` runs the protocol models outside CI, and `make doc/images/layout.png
+doc/images/density.png` draws the pictures from the routed DEF.
 
 The project needs the installed `signoff` command, whose verdict is the
 design's sign-off (only SIGNOFF PASS is signed off), the open tools OpenROAD,
