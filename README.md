@@ -48,6 +48,11 @@ typical-only SRAM views, so figures that touch the SRAMs are estimates.
 
 ## State
 
+Release 1.0 is commit 325e202 (`doc/release-1.0.rst`). From a fresh clone of
+it, `make signoff` and `signoff run signoff/smmu_write.toml --release` both
+gave SIGNOFF PASS and `make handoff` built the package (run 16,
+`runs/16_release.rst`); its layout is byte for byte that of run 15.
+
 The block is signed off. Run 15, `make signoff SIGNOFF_FLAGS=--record` at
 46b19db, gave SIGNOFF PASS in the functional and scan-shift modes at the slow,
 typical and fast corners, with extracted parasitics and 5% OCV, against the
