@@ -542,6 +542,7 @@ review took the platform's track pattern as given.
        possible on the track and strap grids.
      - minor
      - The core stays 143.64 x 287.28 um, exactly 2:1, and the die is
-       2.001:1 within the area goal. The width change is stated in the plan
-       and is open against the limits' outline.
+       2.001:1 within the area goal. The width change is stated in the plan,
+       and the outline comment of the specification's limits now gives
+       145.728 x 291.60 um.
      - sign-off goal die_area_um2

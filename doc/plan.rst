@@ -841,8 +841,7 @@ both directions and a whole number of M9 same-net periods (6.336 um) wide.
 
 The die is 145.728 x 291.60 um, which is 42,494 um2 against the goal of
 42,520 um2, with its height 2.001 times its width. The outline comment of the
-specification's limits still gives the 145.80 um of release 1.0, and the
-72 nm change is deliberate.
+specification's limits gives the same 145.728 x 291.60 um.
 
 Hold repair adds 2,000 to 4,000 buffers after the clock tree (see Timing
 budgets), about 150 to 300 um2, which raises the utilization by at most

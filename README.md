@@ -82,8 +82,8 @@ These are open or rest on assumptions:
   VDD and VSS, rows 50 um apart. Eighteen alignments were run (run 21), not a
   full sweep, and neither bump resistance nor dynamic drop is modelled.
 - The DRC deck ran on 90 of the die's 450 windows, as sign-off draws them.
-- The outline comment of the specification's limits gives 145.80 um; the die
-  is 145.728 um wide for the track and strap grids (review finding P13). The
+- The die is 145.728 um wide for the track and strap grids (review finding
+  P13), as the outline comment of the specification's limits now states. The
   die-area goal, which sign-off judges, is met.
 - No functional change has been made with the spares yet. The reach trial
   wires every spare pin and moves nothing else (runs 20 and 21), and a
