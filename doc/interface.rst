@@ -659,6 +659,29 @@ except as reads saved on the read master, and these statements hold:
 * Changes to ``STRTAB_BASE`` or ``STRTAB_SIZE`` leave cached contexts in place,
   so software invalidates the streams concerned with ``CTX_INV``.
 
+Turning the walk cache off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.WALK_CACHE_OFF`` (added in release 1.2) lets software rule the walk
+cache out. While it is 1, no walk takes a hit from the walk cache. Each walk
+reads one descriptor for every level from the context's start level down to
+its leaf or fault, so a walk that ends at level L makes L - SL + 1 reads.
+Walk-cache fills and invalidations go on exactly as while the bit is 0, so
+the cache stays coherent and is used again from the first walk after the bit
+is cleared. The TLB and the context cache are not affected, and neither are
+translations, faults, responses or their order. While the bit is 0 the block
+behaves as in release 1.1.
+
+The walk-cache statement above then no longer holds, and the read count of a
+sequence of TLB misses becomes that of the tables alone. For example, take
+one stream with SL 0, a walk cache emptied by an invalidation, and sixteen
+writes in turn, each to a page that is not in the TLB: eight pages of one
+2 MB region mapped by a level-3 table, then eight pages of one 2 MB block.
+With the bit at 0 they make 4 + 7 x 1 + 3 + 7 x 0 = 14 descriptor reads
+(``bench_walk_reads_cache_on``). With the bit at 1 they make 8 x 4 + 8 x 3 =
+56 (``bench_walk_reads_cache_off``). Context reads are not counted, since
+the context is cached before the sequence starts.
+
 Faults
 ======
 
@@ -859,6 +882,8 @@ ignored and answered OK, and reads of write-only registers return 0.
      - RW
      - 0
      - [0] ENABLE. While 0, every write faults as stream disabled.
+       [1] WALK_CACHE_OFF (added in release 1.2, reserved before). While 1,
+       every walk reads all its descriptors from memory (Caching).
    * - 0x01
      - ``STATUS``
      - RO
@@ -983,7 +1008,8 @@ cases every core register ends at its reset value.
 Initialization clears the TLB and the counters and takes about 260 cycles.
 Every core port accepts transfers within 300 cycles of ``rst_core_n``
 rising. The core comes up with ``CTRL.ENABLE`` = 0, so every write faults as
-stream disabled until software sets it.
+stream disabled until software sets it, and with ``CTRL.WALK_CACHE_OFF`` = 0
+and the walk cache empty.
 
 Ring reset alone
 ----------------
@@ -994,7 +1020,8 @@ is affected. An access in progress when the ring reset starts gets no
 response. Whether a write that the node had already taken takes effect is
 free, and a ``CTX_INV`` that the core had accepted completes. Either way the
 first access after the ring reset is answered with its own data and status,
-never with an older access's.
+never with an older access's. The core registers, ``CTRL.WALK_CACHE_OFF``
+among them, keep their values through a ring reset alone.
 
 First cycle after each reset
 ----------------------------
@@ -1123,6 +1150,16 @@ Where requests meet
    * - ``CTRL.ENABLE`` or ``STRTAB_SIZE`` written during traffic
      - Writes accepted on ``ing_aw`` after the ring write's response see the
        new value. For writes accepted earlier the order is free.
+   * - ``CTRL.WALK_CACHE_OFF`` written during traffic or during a walk
+     - Walks of writes accepted on ``ing_aw`` after the ring write's response
+       see the new value. A write accepted earlier, whose walk may be in
+       progress at the register write, gets the same translation, fault and
+       response either way. Only its number of descriptor reads is free,
+       between the count with the bit at 1 and the count with it at 0.
+   * - Invalidation or sync with ``CTRL.WALK_CACHE_OFF`` at 1
+     - As with the bit at 0. An invalidation still removes walk-cache
+       entries, including those filled while the bit was 1, and a sync is
+       acknowledged under the same rules and bound.
    * - ECC injection during traffic
      - Exactly one beat takes the error, chosen as in Error injection. Which
        one within that window is free.
