@@ -56,6 +56,7 @@ test: lib
 	python3 -m unittest discover -s tests -p 'test_*.py'
 	python3 -m unittest discover -s model -p 'test_*.py'
 
+include eco/eco.mk
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
