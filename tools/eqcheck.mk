@@ -12,17 +12,18 @@ EQ_ROOT := $(shell realpath -m $(BUILD))/eqcheck
 EQ_LIBS = $(shell realpath $(LIB_DIR)/asap7_restricted_RVT_SS.lib $(LIB_DIR)/asap7_restricted_LVT_SS.lib \
 	$(LIB_DIR)/asap7_restricted_SLVT_SS.lib $(foreach macro,$(SYNTH_MACROS),$(KIT)/lib/NLDM/$(macro).lib))
 
-# $(call eqcheck_job,NAME,NETLIST,HINT_FOLDER)
+# $(call eqcheck_job,NAME,NETLIST,HINT_FOLDER[,RTL_FILES[,REGISTER_MAP,REGISTER_RECORD]])
 define eqcheck_job
 	rm -rf $(EQ_ROOT)/$(1)
 	mkdir -p $(EQ_ROOT)/$(1)/inputs
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) -G TRACKER_DEPTH=$(TRACKER_DEPTH) \
 		--remove-port scan_out --findings $(EQ_ROOT)/$(1)/inputs/ref.findings \
-		-o $(EQ_ROOT)/$(1)/inputs/ref.v $(RTL_FILES) > $(EQ_ROOT)/$(1)/ref.log 2>&1
+		-o $(EQ_ROOT)/$(1)/inputs/ref.v $(if $(4),$(4),$(RTL_FILES)) > $(EQ_ROOT)/$(1)/ref.log 2>&1
 	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
 		head, rest = text.split(');', 1); head = re.sub(r',\s*scan_out\b', '', head); \
 		rest = re.sub(r'\boutput(\s*\[[^]]*\])?\s*scan_out;', r'wire\1 scan_out;', rest, count=1); \
 		open(sys.argv[2], 'w').write(head + ');' + rest)" $(2) $(EQ_ROOT)/$(1)/inputs/netlist.v
+	$(if $(5),python3 flow/rename_registers.py $(5) $(6) $(EQ_ROOT)/$(1)/inputs/netlist.v)
 	$(if $(3),cp -r $(3) $(EQ_ROOT)/$(1)/inputs/hints)
 	golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_ROOT)/$(1)/inputs/ref.findings && golden_x=dont_care; \
 	sed -e "s|@TOP@|$(TOP)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
@@ -51,3 +52,14 @@ equiv-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 equiv-final: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 	$(if $(ROUTED_NETLIST),,$(error ROUTED_NETLIST is not set))
 	$(call eqcheck_job,final,$(ROUTED_NETLIST),$(SYNTH_DIR)/stages)
+
+# The metal-only change's layout against its patched RTL, guided by the
+# stages of the patched synthesis. The spare flop that now holds an RTL
+# register never changes in the checker's random runs, so it cannot be
+# paired by behaviour; in the checker's copy it carries that register's name
+# from the patched synthesis, as a register map would give it. Registers
+# stay free, so the name only guides the search.
+.PHONY: equiv-eco
+
+equiv-eco: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS)
+	$(call eqcheck_job,eco,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_REGISTERS),$(ECO_SYNTH_DIR)/registers.tsv)

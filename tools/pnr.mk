@@ -55,3 +55,9 @@ define pnr_port_slack
 		SLACK_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v taskset -c $(PNR_CPUS) $(PNR) -exit flow/port_slack.tcl \
 		> $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
 endef
+
+# $(call pnr_run_with,STAGE,SETTINGS[,LOG]): as pnr_run, with settings of its own
+define pnr_run_with
+	$(PNR_ENV) $(2) taskset -c $(PNR_CPUS) $(PNR) -exit flow/$(1).tcl > $(if $(3),$(3),$(PNR_DIR)/$(1).log) 2>&1 \
+		|| { tail -20 $(if $(3),$(3),$(PNR_DIR)/$(1).log); exit 1; }
+endef

@@ -21,3 +21,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $@ || { rm -f $@; exit 1; }
 
 synth: $(SYNTH_NETLIST)
+
+# The metal-only revision's RTL, synthesized the same way. Its netlist is the
+# revision's reference for the equivalence checks; the layout keeps the
+# release's cells.
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(LIB_DIR)/removed.txt $(ECO_COPY)/applied.txt FORCE
+	$(call content_stamp,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) $(ECO_RTL_FILES),TRACKER_DEPTH=$(TRACKER_DEPTH) $(shell gatesyn --version))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	SYNTH_LIB_DIR=$(LIB_DIR) gatesyn --run-record $(ECO_SYNTH_DIR)/run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(TRACKER_DEPTH) $(THREADS) $(ECO_RTL_FILES) \
+		> $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
+	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $@ || { rm -f $@; exit 1; }
+
+eco-synth: $(ECO_SYNTH_NETLIST)
