@@ -32,3 +32,28 @@ eco-copy: $(ECO_COPY)/applied.txt
 # the reference model's own tests, on the patched copy
 eco-model: $(ECO_COPY)/applied.txt
 	cd $(ECO_COPY) && python3 -m unittest discover -s model -p 'test_*.py'
+
+# The change on the routed layout of the release: the edits that the
+# change's plan writes, applied by flow/metal_eco.tcl. Its database, DEF,
+# netlist, parasitics and GDS go beside the release's, named after the
+# change's sign-off configuration.
+ECO_PLAN := eco/$(ECO_NAME)/plan.py
+ECO_LAYOUT := eco1
+ECO_EDITS := $(BUILD)/pnr/$(ECO_LAYOUT).edits
+ECO_REGISTERS := $(BUILD)/pnr/$(ECO_LAYOUT).registers
+ECO_DEF := $(BUILD)/pnr/$(ECO_LAYOUT).def
+ECO_NETLIST := $(BUILD)/pnr/$(ECO_LAYOUT).v
+ECO_GDS := $(BUILD)/pnr/$(ECO_LAYOUT).gds
+
+.PHONY: eco eco-plan
+
+$(BUILD)/pnr/$(ECO_LAYOUT).plan.sha: $(BUILD)/pnr/final.def $(BUILD)/pnr/final.v FORCE
+	$(call content_stamp,$(ECO_PLAN) flow/netlist_sim.py $(BUILD)/pnr/final.def $(BUILD)/pnr/final.v $(BUILD)/pnr/spare_cells.txt)
+
+$(ECO_EDITS) $(ECO_REGISTERS) &: $(BUILD)/pnr/$(ECO_LAYOUT).plan.sha
+	python3 $(ECO_PLAN) --netlist $(BUILD)/pnr/final.v --def $(BUILD)/pnr/final.def \
+		--liberty $(foreach vt,RVT LVT SLVT,$(BUILD)/lib/asap7_restricted_$(vt)_SS.lib) \
+		--spares $(BUILD)/pnr/spare_cells.txt --edits $(ECO_EDITS) --registers $(ECO_REGISTERS) \
+		--report $(BUILD)/pnr/$(ECO_LAYOUT).plan.txt
+
+eco-plan: $(ECO_EDITS)

@@ -124,7 +124,7 @@ ROUTED_NETLIST := $(PNR_DIR)/final.v
 ROUTED_GDS := $(PNR_DIR)/$(TOP).gds
 ROUTE_STAGES := 7_cts 8_repair 9_global_route 10_detail_route 11_fill 12_eco
 
-.PHONY: cts repair global-route detail-route fill eco route gds clock-report check-floorplan-routed spare-reach spare-eco
+.PHONY: cts repair global-route detail-route fill route-eco route gds clock-report check-floorplan-routed spare-reach spare-eco
 
 $(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
 	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
@@ -176,7 +176,7 @@ repair: $(PNR_DIR)/8_repair.odb
 global-route: $(PNR_DIR)/9_global_route.odb
 detail-route: $(PNR_DIR)/10_detail_route.odb
 fill: $(PNR_DIR)/11_fill.odb
-eco: $(PNR_DIR)/12_eco.odb
+route-eco: $(PNR_DIR)/12_eco.odb
 route: $(ROUTED_DEF)
 
 BANNED_CHECKED += $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v) $(ROUTED_NETLIST) $(ROUTED_GDS)
@@ -357,3 +357,38 @@ signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; exit $$status
+
+# Metal-only change on the routed layout (see eco/eco.mk)
+$(PNR_DIR)/$(ECO_LAYOUT).sha: $(ECO_EDITS) $(PNR_DIR)/final.sha FORCE
+	$(call content_stamp,$(ECO_EDITS) $(PNR_DIR)/final.sha flow/metal_eco.tcl flow/scenes.tcl flow/extract.tcl,THREADS=$(THREADS))
+
+$(ECO_DEF) $(ECO_NETLIST) &: $(PNR_DIR)/$(ECO_LAYOUT).sha | $(PNR_DIR)/final.odb
+	$(call pnr_run_with,metal_eco,ECO_NAME=$(ECO_LAYOUT) ECO_EDITS=$(ECO_EDITS))
+	@grep -h "^metal eco:" $(PNR_DIR)/metal_eco.log
+
+$(ECO_GDS): $(ECO_DEF) $(KLAYOUT_TECH)
+	$(call gds_merge,$(ECO_DEF),$@,$(PNR_DIR)/$(ECO_LAYOUT)_gds.log)
+	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $(ECO_NETLIST) $@
+
+eco: $(ECO_GDS) $(ECO_SYNTH_NETLIST)
+
+# Slack through every net that the change rerouted, before (release) and
+# after, in both modes at the three corners
+ECO_SLACK_DIR := $(PNR_DIR)/$(ECO_LAYOUT)_slack
+ECO_SLACK_CORNERS := slow typical fast
+ECO_SLACKS := $(foreach stage,before after,$(foreach mode,func shift,$(foreach corner,$(ECO_SLACK_CORNERS),$(ECO_SLACK_DIR)/$(stage)_$(mode)_$(corner).txt)))
+
+$(ECO_SLACK_DIR)/nets.txt: $(ECO_DEF)
+	@mkdir -p $(@D)
+	sed -n 's/^metal eco: [0-9]* nets routed again: //p' $(PNR_DIR)/metal_eco.log | tr ' ' '\n' > $@
+	@test -s $@ || { echo "$@: no rerouted nets in $(PNR_DIR)/metal_eco.log"; exit 1; }
+
+eco_slack_db = $(if $(filter before,$(1)),$(PNR_DIR)/final,$(PNR_DIR)/$(ECO_LAYOUT))
+$(ECO_SLACKS): $(ECO_SLACK_DIR)/%.txt: $(ECO_SLACK_DIR)/nets.txt flow/net_slack.tcl
+	$(call pnr_run_with,net_slack,SLACK_DB=$(call eco_slack_db,$(word 1,$(subst _, ,$*))).odb \
+		SLACK_SPEF=$(call eco_slack_db,$(word 1,$(subst _, ,$*))).spef SLACK_MODE=$(word 2,$(subst _, ,$*)) \
+		SLACK_CORNER=$(word 3,$(subst _, ,$*)) SLACK_NETS=$< SLACK_OUT=$@,$(ECO_SLACK_DIR)/$*.log)
+
+eco-slack: $(ECO_SLACKS)
+	python3 flow/slack_table.py $(ECO_SLACK_DIR) > $(ECO_SLACK_DIR)/table.txt
+	cat $(ECO_SLACK_DIR)/table.txt
