@@ -4,7 +4,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_MODELS := $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
 KIT_VERILOG := $(KIT)/verilog/stdcell
 
-.PHONY: check-four-state check-slvt check-scan checks
+.PHONY: check-four-state check-slvt check-scan checks checks-eco check-banned-eco
 
 # RTL, then the routed netlist
 FOUR_STATE_RTL ?= $(RTL_FILES)
@@ -39,3 +39,15 @@ checks:
 	@status=0; for key in $(OWN_CHECKS); do \
 		sh checks/run_own_check.sh $$key || status=1; \
 	done; exit $$status
+
+# the same on the metal-only change's layout and its patched RTL
+ECO_CHECK_SETTINGS = FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_NETLIST=$(ECO_NETLIST) \
+	SLVT_DESIGN=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST)
+
+checks-eco: $(ECO_COPY)/applied.txt
+	@status=0; for key in $(OWN_CHECKS); do \
+		sh checks/run_own_check.sh $$key $(ECO_CHECK_SETTINGS) || status=1; \
+	done; exit $$status
+
+check-banned-eco: lib
+	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_GDS)

@@ -212,10 +212,23 @@ def read_spare_plan(path):
     return regions, cells
 
 
-def check_spares(path, design, net_of, sizes, directions, dbu):
-    """Each planned spare as planned, and every logic cell near one of each kind."""
+def read_rewired(path):
+    """Spare pins that a metal-only change joined to logic, from its edit list."""
+    rewired = {}
+    for line in open(path):
+        fields = line.split()
+        if fields[:1] == ['connect'] and len(fields) == 4:
+            rewired[(fields[1], fields[2])] = fields[3]
+    return rewired
+
+
+def check_spares(path, design, net_of, sizes, directions, dbu, rewired=None):
+    """Each planned spare as planned, and every logic cell near one of each kind.
+    Pins that a metal-only change rewired must be on the nets it names."""
     faults = []
+    rewired = rewired or {}
     regions, plan = read_spare_plan(path)
+    used_spares = {name for name, _ in rewired if name in plan}
     components = design['components']
     ties = {entry['group']: name for name, entry in plan.items() if entry['kind'] == 'tie'}
     counts = {}
@@ -231,9 +244,16 @@ def check_spares(path, design, net_of, sizes, directions, dbu):
                 or placed['status'] != 'FIXED':
             faults.append('spare %s is not FIXED at its site' % name)
         tie_net = net_of.get((ties.get(entry['group']), 'L'))
+        used = name in used_spares
         for pin, direction in directions.get(placed['master'], {}).items():
             net = net_of.get((name, pin))
             others = [member for member in design['nets'].get(net, []) if member[0] != name]
+            if (name, pin) in rewired:
+                if net != rewired[(name, pin)]:
+                    faults.append('spare %s pin %s is on %s, not on %s as the change has it'
+                                  % (name, pin, net, rewired[(name, pin)]))
+                continue
+            others = [member for member in others if rewired.get(tuple(member)) != net]
             if entry['kind'] == 'tie':
                 strangers = [member for member in others if plan.get(member[0], {}).get('group') != entry['group']]
                 if strangers:
@@ -264,7 +284,7 @@ def check_spares(path, design, net_of, sizes, directions, dbu):
                 faults.append('spare %s input %s is not on its tie' % (name, pin))
             elif direction == 'OUTPUT' and others:
                 faults.append('spare %s output %s is not open' % (name, pin))
-        if entry['kind'] != 'tie':
+        if entry['kind'] != 'tie' and not used:
             counts[entry['kind']] = counts.get(entry['kind'], 0) + 1
 
     # farthest logic cell from each kind, by region
@@ -284,7 +304,7 @@ def check_spares(path, design, net_of, sizes, directions, dbu):
     figures = []
     for kind in sorted(counts):
         spares = numpy.array([centre(components[name]) for name, entry in plan.items()
-                              if entry['kind'] == kind and name in components])
+                              if entry['kind'] == kind and name in components and name not in used_spares])
         if len(spares) == 0:
             continue
         nearest = numpy.concatenate([numpy.min(numpy.abs(chunk[:, None, 0] - spares[None, :, 0])
@@ -292,7 +312,8 @@ def check_spares(path, design, net_of, sizes, directions, dbu):
                                      for chunk in numpy.array_split(logic, max(1, len(logic) // 4000))])
         if kind == 'flop':
             spares = numpy.array([centre(components[name]) for name, entry in plan.items()
-                                  if entry['kind'] == kind and name in components and entry['clock'] == 'clk_core'])
+                                  if entry['kind'] == kind and name in components and entry['clock'] == 'clk_core'
+                                  and name not in used_spares])
             nearest = numpy.concatenate([numpy.min(numpy.abs(chunk[:, None, 0] - spares[None, :, 0])
                                                    + numpy.abs(chunk[:, None, 1] - spares[None, :, 1]), axis=1)
                                          for chunk in numpy.array_split(logic, max(1, len(logic) // 4000))])
@@ -305,8 +326,9 @@ def check_spares(path, design, net_of, sizes, directions, dbu):
             if nearest[worst] > SPARE_REACH[side]:
                 faults.append('logic cell at %.1f %.1f is %.1f um from the nearest %s spare, over %.0f um (%s)' % (
                     logic[worst][0], logic[worst][1], nearest[worst], kind, SPARE_REACH[side], side))
-    print('spares: %d groups, %s; farthest logic cell from each kind (um): %s' % (
-        len(ties), ', '.join('%s %d' % (kind, count) for kind, count in sorted(counts.items())), ', '.join(figures)))
+    print('spares: %d groups, %s%s; farthest logic cell from each kind (um): %s' % (
+        len(ties), ', '.join('%s %d' % (kind, count) for kind, count in sorted(counts.items())),
+        ' left, %d used by the change' % len(used_spares) if rewired else '', ', '.join(figures)))
 
     # groups within reach of each control cell
     group_centres = {}
@@ -359,6 +381,7 @@ def main():
     parser.add_argument('--lef', nargs='*', default=os.environ.get('LEF_FILES', '').split())
     parser.add_argument('--flow-dir', default=os.path.join(os.path.dirname(__file__), '..', 'flow'))
     parser.add_argument('--spares', help='list of planned spare cells, written by flow/spare_cells.py')
+    parser.add_argument('--rewired', help='edit list of a metal-only change, whose spare pins may leave their ties')
     args = parser.parse_args()
     faults = []
     directions = {}
@@ -523,7 +546,8 @@ def main():
 
     # spare cells against the generator's plan
     if args.spares:
-        faults += check_spares(args.spares, design, net_of, sizes, directions, dbu)
+        faults += check_spares(args.spares, design, net_of, sizes, directions, dbu,
+                               read_rewired(args.rewired) if args.rewired else None)
 
     for fault in faults[:50]:
         print('FAIL', fault)

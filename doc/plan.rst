@@ -1417,6 +1417,203 @@ table, on a clock with registers and no spare flop, and on a control cell
 without a group within 24.7 um. The banned-cell check and the equivalence of the final netlist
 cover the spares like any other cell.
 
+Release 1.2: the walk cache turned off in metal
+===============================================
+
+Release 1.2 adds ``CTRL.WALK_CACHE_OFF`` (*smmu_write interface*, sections
+Registers and Caching) to the routed layout of release 1.1 in metal alone.
+The RTL of release 1.1 and its scripts stay as they are. The change is a
+patch to a copy of the RTL, and the layout change is made with the spare
+cells of groups 44 and 39. No cell is added, removed, resized or moved.
+
+The logic
+---------
+
+In the RTL the change is one register and three gates. ``CTRL[1]`` is written
+and read back like ``CTRL[0]``, and it reaches the walker, where it gates the
+level-2 and level-1 hits. In the netlist of release 1.1 the level-2 hit is one
+net with four loads, but the level-1 hit has been merged into the walker's
+next-state logic and exists as no net. Both hits are therefore gated at the
+valid bit of their probe (``cache_valid`` at the probe's index), which feeds
+nothing but its hit. The valid bit comes from a register and reaches the
+compare well ahead of the walk cache's read data, so the gate is off the
+hit's critical path. A hit needs its valid bit, so the gated design is
+equal to the RTL's.
+
+The spare flop holds the register. With ``we`` the CTRL write enable,
+``wd1`` bit 1 of the write data and ``QN`` the flop's output, the gates are
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Spare
+     - Inputs
+     - Output
+   * - NOR2 (group 44)
+     - ``we``, ``QN``
+     - hold term: no write and the bit set
+   * - AOI21 (group 44)
+     - ``we`` and ``wd1``, hold term
+     - inverted next value
+   * - NOR2 (group 44)
+     - inverted core reset, inverted next value
+     - flop D: the next value, 0 in reset
+   * - NAND2 and INV (group 44), twice
+     - valid bit of the probe, ``QN``
+     - gated valid bit, to the valid bit's one load
+   * - BUFx4 (group 44)
+     - ``QN``
+     - ``QN`` for the read-back, 100 um west
+   * - NOR2 (group 39)
+     - not accepted, address not 0
+     - an accepted access of address 0
+   * - NOR2 (group 39)
+     - register write, buffered ``QN``
+     - a read with the bit set
+   * - AOI21 and INV (group 39)
+     - the two above, and the old D of ``reg_ack_rdata[1]``
+     - new D of ``reg_ack_rdata[1]``
+
+The flop keeps its clock pin on the ``clk_core`` tree and its scan pins on
+its chain, so the chain still shifts through it. Its QN gains four loads
+besides the next scan input.
+
+Finding the nets
+----------------
+
+The synthesized names say nothing, so ``eco/walk_cache_off/plan.py`` finds
+the nets by their function. It simulates the routed netlist of release 1.1
+with 4,096 random vectors, in which named registers carry chosen values: the
+ring node's address, write and data registers and the register unit's state,
+synchronizer and readiness registers, and the walker's page, slot and valid
+registers with the walk cache's read data made to match the tag and slot in
+half the vectors. A net is taken when its vector equals the wanted function,
+and of several equal nets (a reset tree, a buffered data bit) the one with a
+pin nearest to the spare group. For each valid bit the script also checks
+that a single net carries it to all its uses. Run on release 1.1 it finds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Function
+     - Net
+     - Pins (um)
+   * - level-2 probe's valid bit
+     - ``_032420_``
+     - driver at (121.7, 248.7), one load at (105.3, 187.1)
+   * - level-1 probe's valid bit
+     - ``net10236``
+     - driver at (106.1, 217.9), one load at (106.0, 188.5)
+   * - CTRL write enable
+     - ``_049363_``
+     - (105.7, 206.8)
+   * - write data bit 1
+     - ``net10369``
+     - (87.9, 197.4) to (105.8, 200.6)
+   * - inverted core reset
+     - ``net5711``
+     - (99.0 to 104.1, 188.2 to 196.3)
+   * - access not accepted
+     - ``net3604``
+     - (13.8 to 15.8, 176.0 to 208.7)
+   * - address not 0
+     - ``_042336_``
+     - (30.9, 201.4) to (98.7, 202.0)
+   * - register write
+     - ``net1870``
+     - (15.4 to 16.5, 175.8 to 187.7)
+   * - old D of ``reg_ack_rdata[1]``
+     - ``_042355_``
+     - (15.8, 176.0)
+
+Group 44 (control, at 111.24, 196.83 um) is the nearest group with all nine
+cells that the register and the hit gates need, 8.3 um from the centre of
+their pins. Group 39 (west band, at 13.77, 171.72 um) lies 5.5 um from
+``reg_ack_rdata[1]``. Both are within the plan's spare reach. The change uses
+13 of the 768 spares: from group 44 the flop, both NOR2, both NAND2, both INV,
+the AOI21 and the BUFx4, and from group 39 both NOR2, the AOI21 and one INV.
+
+Wires and timing
+----------------
+
+The change reroutes 24 nets: the 12 new nets, the 10 existing nets that gain
+or lose a pin, and the two groups' tie nets. The new wire is about 300 um, of
+which 135 um is the buffered ``QN`` that runs west to the read-back. The
+longest other additions are ``_042336_`` (74 to 122 um, a branch to group
+39) and the two gated valid bits (17 and 15 um from group 44 to their loads).
+
+The budget of every touched path follows from the slack through each
+rerouted net in release 1.1 (sign-off's extraction, both modes, each corner
+in a session of its own) and the delay that the change adds: two gate levels
+(about 40 ps at SS) on each valid bit, one on the read-back data, and the
+wires above. Setup at SS and hold at FF set the limits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Paths through
+     - Setup at SS, 1.1
+     - Budget
+     - Hold at FF, 1.1
+     - Budget
+   * - level-2 valid bit
+     - +231.8 ps
+     - 60 ps
+     - +115.3 ps
+     - none needed
+   * - level-1 valid bit
+     - +180.0 ps
+     - 60 ps
+     - +157.2 ps
+     - none needed
+   * - ``reg_ack_rdata[1]`` D
+     - +236.0 ps
+     - 50 ps
+     - +49.4 ps
+     - none needed
+   * - new register's D
+     - (tied)
+     - 1,250 ps cycle
+     - (tied)
+     - 8 ps uncertainty
+   * - ``QN`` to the walker and read-back
+     - +1,089.4 ps (scan)
+     - 1,250 ps cycle
+     - +21.5 ps (scan)
+     - unchanged
+   * - inverted core reset
+     - +106.1 ps
+     - 5 ps of load
+     - +68.6 ps
+     - none needed
+
+The worst setup of any touched path stays on the reset net, more than 50 ps
+above the block's worst (+46.8 ps at SS), so the change cannot set the
+block's setup. Hold on the new paths gains from the added gates. The
+typical corner lies between the two, and the shift mode sees the same hold
+(every functional path is timed in shift too) and setup above 4 ns. The
+measured slacks after the change are in the run record. No timing fix is
+planned. If one were needed, it would use spare buffers or other spares,
+never a base-layer change.
+
+Sign-off of the change
+----------------------
+
+The change has its own sign-off configuration, which includes the same
+limits and adds a frozen check against release 1.1's routed DEF: ports,
+pins, pin order, outline, placement, base layers and the clock tree may not
+change. Its goals hold cells added, removed, resized and moved at 0, nets
+rerouted at 24, and the bench's read counts of the fixed sequence of misses
+in *smmu_write interface*, section Caching, at 14 with the bit clear and 56
+with it set. The layout netlist is proved equal to the patched RTL with scan
+held off. In the checker's copy of the netlist the spare flop carries the
+RTL register's name, since a register that never changes in random runs
+cannot be paired by its behaviour.
+
 Timing budgets
 ==============
 

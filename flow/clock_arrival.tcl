@@ -23,15 +23,15 @@ switch $corner {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $results/final.odb
+read_db $results/$::env(HANDOFF_LAYOUT).odb
 
 # The committed constraints, drivers included, read after the parasitics as
 # sign-off reads them, so that the reference register is chosen on wired
 # arrivals. The second read times the loads that the constraints set.
 set ::clock_tree_built 1
-read_spef $results/final.spef
+read_spef $results/$::env(HANDOFF_LAYOUT).spef
 read_sdc constraints/$mode.sdc
-read_spef $results/final.spef
+read_spef $results/$::env(HANDOFF_LAYOUT).spef
 
 # For each clock: the mean arrival at its registers, and the register that
 # the port budgets count from, with its early and late arrival of the rising

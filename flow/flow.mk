@@ -28,7 +28,16 @@ TECH_LEF = $(KIT)/lef/asap7_tech_1x_201209.lef
 PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PNR_LEF_FILES)" \
 	LIB_FILES="$(PNR_LIB_FILES)" FAST_LIB_FILES="$(PNR_FAST_LIB_FILES)" \
 	TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIB_FILES)" NETLIST=$(PNR_NETLIST) \
-	SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS)
+	SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS) \
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
+
+# The hand-off package is built from the metal-only change's layout (release
+# 1.2); HANDOFF_LAYOUT=final builds it from the release's routed layout.
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+HANDOFF_DEF = $(PNR_DIR)/$(HANDOFF_LAYOUT).def
+HANDOFF_NETLIST = $(PNR_DIR)/$(HANDOFF_LAYOUT).v
+HANDOFF_GDS = $(if $(filter final,$(HANDOFF_LAYOUT)),$(ROUTED_GDS),$(PNR_DIR)/$(HANDOFF_LAYOUT).gds)
+HANDOFF_RTL = $(if $(filter final,$(HANDOFF_LAYOUT)),$(RTL_FILES),$(ECO_RTL_FILES))
 
 .PHONY: place-report picture picture-routed check-floorplan
 
@@ -124,7 +133,7 @@ ROUTED_NETLIST := $(PNR_DIR)/final.v
 ROUTED_GDS := $(PNR_DIR)/$(TOP).gds
 ROUTE_STAGES := 7_cts 8_repair 9_global_route 10_detail_route 11_fill 12_eco
 
-.PHONY: cts repair global-route detail-route fill route-eco route gds clock-report check-floorplan-routed spare-reach spare-eco
+.PHONY: cts repair global-route detail-route fill route-eco route gds clock-report check-floorplan-routed check-floorplan-eco spare-reach spare-eco eco-slack
 
 $(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
 	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
@@ -186,6 +195,12 @@ BANNED_CHECKED += $(foreach stage,$(ROUTE_STAGES),$(PNR_DIR)/$(stage).v) $(ROUTE
 check-floorplan-routed: $(ROUTED_DEF)
 	python3 checks/floorplan_check.py $(ROUTED_DEF) --floorplan-def $(PNR_DIR)/1_floorplan.def \
 		--lef $(PNR_LEF_FILES) --spares $(SPARE_PLAN)
+
+# the same against the metal-only change's layout, whose rewired spare pins
+# must be on the nets of its edit list
+check-floorplan-eco: $(ECO_DEF)
+	python3 checks/floorplan_check.py $(ECO_DEF) --floorplan-def $(PNR_DIR)/1_floorplan.def \
+		--lef $(PNR_LEF_FILES) --spares $(SPARE_PLAN) --rewired $(ECO_EDITS)
 
 # Trial of a metal-only change, outside CI: every spare pin of the routed
 # layout wired into a small circuit of its group and routed on the signal
@@ -268,25 +283,36 @@ HANDOFF_SIM_MODELS = $(wildcard tb/macros/macro_bench.sv) $(foreach macro,$(PNR_
 
 .PHONY: views handoff handoff-check handoff-top handoff-read handoff-timing
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(ROUTED_DEF) flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/$(TOP)_%.lib: $(HANDOFF_DEF) flow/views.tcl constraints/func.sdc
 	$(call pnr_view,$*)
 
 $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/m9_supply.txt: $(VIEWS_DIR)/$(TOP)_slow.lib
 
-$(VIEWS_DIR)/arrival_func_%.txt: $(ROUTED_DEF) flow/clock_arrival.tcl constraints/func.sdc
+$(VIEWS_DIR)/arrival_func_%.txt: $(HANDOFF_DEF) flow/clock_arrival.tcl constraints/func.sdc
 	$(call pnr_arrival,func,$*)
 
-$(VIEWS_DIR)/arrival_shift_%.txt: $(ROUTED_DEF) flow/clock_arrival.tcl constraints/shift.sdc
+$(VIEWS_DIR)/arrival_shift_%.txt: $(HANDOFF_DEF) flow/clock_arrival.tcl constraints/shift.sdc
 	$(call pnr_arrival,shift,$*)
 
 views: $(VIEW_MODELS) $(VIEWS_DIR)/$(TOP).lef $(VIEW_ARRIVALS)
 
+# A metal-only change must leave the abstract as it was: the release's
+# abstract is written from its own layout and compared with the package's.
+RELEASE_VIEWS_DIR := $(BUILD)/views_release
+
+$(RELEASE_VIEWS_DIR)/$(TOP).lef: $(ROUTED_DEF) flow/views.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	$(call pnr_run_with,views,VIEWS_DIR=$(RELEASE_VIEWS_DIR) VIEW_CORNER=slow HANDOFF_LAYOUT=final,$(RELEASE_VIEWS_DIR)/views_slow.log)
+
+$(RELEASE_VIEWS_DIR)/package.lef: $(RELEASE_VIEWS_DIR)/$(TOP).lef flow/abstract_lef.py
+	python3 flow/abstract_lef.py $< --supply-shapes $(RELEASE_VIEWS_DIR)/m9_supply.txt --out $@
+
 # The package is gathered afresh each time, so nothing stale stays in it.
-handoff: views $(ROUTED_GDS) $(ROUTED_NETLIST) $(LIB_DIR)/removed.txt
+handoff: views $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(LIB_DIR)/removed.txt $(if $(filter final,$(HANDOFF_LAYOUT)),,$(RELEASE_VIEWS_DIR)/package.lef)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,rtl sim_models sdc library netlist lef gds liberty spef scan doc)
-	cp $(RTL_FILES) $(HANDOFF_DIR)/rtl/
-	printf 'rtl/%s\n' $(notdir $(RTL_FILES)) > $(HANDOFF_DIR)/rtl/files.f
+	cp $(HANDOFF_RTL) $(HANDOFF_DIR)/rtl/
+	printf 'rtl/%s\n' $(notdir $(HANDOFF_RTL)) > $(HANDOFF_DIR)/rtl/files.f
 	cp $(HANDOFF_SIM_MODELS) $(HANDOFF_DIR)/sim_models/
 	printf 'sim_models/%s\n' $(notdir $(HANDOFF_SIM_MODELS)) > $(HANDOFF_DIR)/sim_models/files.f
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
@@ -294,12 +320,14 @@ handoff: views $(ROUTED_GDS) $(ROUTED_NETLIST) $(LIB_DIR)/removed.txt
 			--corner $$corner --out $(HANDOFF_DIR)/sdc/$${mode}_$$corner.sdc || exit 1; \
 	done; done
 	cp flow/restrict_lib.py $(LIB_DIR)/removed.txt $(HANDOFF_DIR)/library/
-	cp $(ROUTED_NETLIST) $(HANDOFF_DIR)/netlist/$(TOP).v
+	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/netlist/$(TOP).v
 	python3 flow/abstract_lef.py $(VIEWS_DIR)/$(TOP).lef --supply-shapes $(VIEWS_DIR)/m9_supply.txt \
 		--out $(HANDOFF_DIR)/lef/$(TOP).lef
-	cp $(ROUTED_GDS) $(HANDOFF_DIR)/gds/
+	$(if $(filter final,$(HANDOFF_LAYOUT)),,cmp $(RELEASE_VIEWS_DIR)/package.lef $(HANDOFF_DIR)/lef/$(TOP).lef \
+		&& echo "abstract: equal to the release's")
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
 	cp $(VIEW_MODELS) $(HANDOFF_DIR)/liberty/
-	cp $(PNR_DIR)/final.spef $(HANDOFF_DIR)/spef/$(TOP).spef
+	cp $(PNR_DIR)/$(HANDOFF_LAYOUT).spef $(HANDOFF_DIR)/spef/$(TOP).spef
 	python3 flow/scan_chains.py $(HANDOFF_DIR)/netlist/$(TOP).v --liberty $(PNR_LIB_FILES) --chains $(SCAN_CHAINS) \
 		--out $(HANDOFF_DIR)/scan/scan_chains.txt
 	cp doc/integration.rst doc/interface.rst doc/plan.rst $(HANDOFF_DIR)/doc/
@@ -353,10 +381,13 @@ handoff-timing: $(HANDOFF_SLACKS)
 # whatever the other reports, and either failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 .PHONY: signoff
-signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff
+signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) handoff
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_$(ECO_LAYOUT).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
-	$(MAKE) --no-print-directory equiv-final || status=1; exit $$status
+	$(MAKE) -k --no-print-directory checks-eco check-banned-eco check-floorplan-eco || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; exit $$status
 
 # Metal-only change on the routed layout (see eco/eco.mk)
 $(PNR_DIR)/$(ECO_LAYOUT).sha: $(ECO_EDITS) $(PNR_DIR)/final.sha FORCE

@@ -1,5 +1,6 @@
-# Worst setup and hold slack through the driver of each listed net, in one
-# mode at one corner, on a routed database with its extracted parasitics.
+# Worst setup and hold slack through the driver of each listed net, and its
+# routed length, in one mode at one corner, on a routed database with its
+# extracted parasitics.
 # One corner a session, so that no corner's delays leak into another's.
 
 set corner $::env(SLACK_CORNER)
@@ -15,7 +16,7 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
 set out [open $::env(SLACK_OUT) w]
-puts $out "# net driver setup_ps hold_ps ($::env(SLACK_MODE), $corner)"
+puts $out "# net driver setup_ps hold_ps wire_um ($::env(SLACK_MODE), $corner)"
 foreach name [split [string trim [read [open $::env(SLACK_NETS)]]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -32,11 +33,15 @@ foreach name [split [string trim [read [open $::env(SLACK_NETS)]]] "\n"] {
     puts $out "$name - undriven"
     continue
   }
+  set length 0
+  if {[$net getWire] ne "NULL"} {
+    set length [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+  }
   set pin [get_pins $driver]
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
-  puts $out [format "%s %s %s %s" $name $driver \
+  puts $out [format "%s %s %s %s %.1f" $name $driver \
     [expr {[string is double -strict $setup] ? [format %.1f $setup] : $setup}] \
-    [expr {[string is double -strict $hold] ? [format %.1f $hold] : $hold}]]
+    [expr {[string is double -strict $hold] ? [format %.1f $hold] : $hold}] $length]
 }
 close $out

@@ -19,7 +19,8 @@ def read_liberty_functions(paths):
     """Output pin functions by cell: {cell: {pin: function}}."""
     functions = {}
     for path in paths:
-        text = open(path).read()
+        with open(path) as liberty:
+            text = liberty.read()
         starts = [match for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text)]
         for index, match in enumerate(starts):
             end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
@@ -44,7 +45,8 @@ def python_expression(function):
 
 def read_netlist(path):
     """Instances of a flat netlist: {name: (cell, {pin: [nets]})}, buses MSB first."""
-    text = open(path).read()
+    with open(path) as netlist:
+        text = netlist.read()
     instances = {}
     pattern = r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_\[\]\.\$]+)\s*\((.*?)\);"
     for match in re.finditer(pattern, text, re.M | re.S):

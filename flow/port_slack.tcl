@@ -11,7 +11,7 @@ foreach lib $::env(SLACK_LIB_FILES) {
   read_liberty $lib
 }
 if {$design eq "flat"} {
-  read_db $::env(PNR_RESULTS)/final.odb
+  read_db $::env(PNR_RESULTS)/$::env(HANDOFF_LAYOUT).odb
 } else {
   read_verilog $::env(SLACK_WRAPPER)
   link_design smmu_write_context
@@ -22,9 +22,9 @@ if {$design eq "flat"} {
 # on wired arrivals
 set ::clock_tree_built 1
 if {$design eq "flat"} {
-  read_spef $::env(PNR_RESULTS)/final.spef
+  read_spef $::env(PNR_RESULTS)/$::env(HANDOFF_LAYOUT).spef
   read_sdc $::env(SLACK_SDC)
-  read_spef $::env(PNR_RESULTS)/final.spef
+  read_spef $::env(PNR_RESULTS)/$::env(HANDOFF_LAYOUT).spef
 } else {
   read_sdc $::env(SLACK_SDC)
 }

@@ -22,8 +22,8 @@ def read(path):
         if line.startswith("#"):
             continue
         fields = line.split()
-        if len(fields) == 4:
-            slacks[fields[0]] = (fields[1], float(fields[2]), float(fields[3]))
+        if len(fields) == 5:
+            slacks[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), float(fields[4]))
         else:
             slacks[fields[0]] = None
     return slacks
@@ -61,17 +61,18 @@ def main():
             print("%-6s %-8s %s %s" % (mode, corner, row[0], row[1]))
 
     print()
-    print("each net, functional mode (ps): setup at slow, hold at fast, before -> after")
+    print("each net, functional mode (ps): setup at slow, hold at fast, and its wire (um), before -> after")
     after_slow = tables["after", "func", "slow"]
     for net in sorted(after_slow):
         before_slow = tables["before", "func", "slow"].get(net)
         before_fast = tables["before", "func", "fast"].get(net)
         after_fast = tables["after", "func", "fast"].get(net)
         driver = after_slow[net][0] if after_slow[net] else "-"
-        print("%-32s %-30s setup %7s -> %-7s hold %7s -> %-7s" % (
+        print("%-28s %-18s setup %6s -> %-6s hold %6s -> %-6s wire %6s -> %-6s" % (
             net, driver,
             cell(before_slow[1]) if before_slow else "new", cell(after_slow[net][1]) if after_slow[net] else "-",
-            cell(before_fast[2]) if before_fast else "new", cell(after_fast[net][2]) if after_fast[net] else "-"))
+            cell(before_fast[2]) if before_fast else "new", cell(after_fast[2]) if after_fast else "-",
+            cell(before_slow[3]) if before_slow else "new", cell(after_slow[net][3]) if after_slow[net] else "-"))
 
 
 if __name__ == "__main__":

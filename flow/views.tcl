@@ -24,7 +24,7 @@ switch $corner {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $results/final.odb
+read_db $results/$::env(HANDOFF_LAYOUT).odb
 
 # The model's constraints drop the input drivers. With them, the clock
 # port's driver would be counted into every arc of the model.
@@ -43,9 +43,9 @@ close $stripped
 # Parasitics before and after the constraints, as sign-off reads them, so
 # that the port budgets' reference register is chosen on wired arrivals
 set ::clock_tree_built 1
-read_spef $results/final.spef
+read_spef $results/$::env(HANDOFF_LAYOUT).spef
 read_sdc $model_sdc
-read_spef $results/final.spef
+read_spef $results/$::env(HANDOFF_LAYOUT).spef
 write_timing_model -library_name smmu_write_$corner $views/smmu_write_$corner.lib
 
 # The abstract, and the M9 supply shapes as built (net, box in um) to check

@@ -112,7 +112,7 @@ def spare_layout(drop=(), moved=(), extra_nets=(), chain=('logic_head', 'spare_0
 
 class SpareCellsTest(unittest.TestCase):
 
-    def check(self, **changes):
+    def check(self, edits=None, **changes):
         layout, plan = spare_layout(**changes)
         with tempfile.TemporaryDirectory() as folder:
             def_path = os.path.join(folder, 'spares.def')
@@ -121,9 +121,14 @@ class SpareCellsTest(unittest.TestCase):
                 output.write(layout)
             with open(plan_path, 'w') as output:
                 output.write(plan)
-            result = subprocess.run(
-                [sys.executable, os.path.join(ROOT, 'checks', 'floorplan_check.py'), def_path, '--spares', plan_path,
-                 '--lef', os.path.join(KIT, 'asap7sc7p5t_28_R_1x_220121a.lef')], capture_output=True, text=True)
+            command = [sys.executable, os.path.join(ROOT, 'checks', 'floorplan_check.py'), def_path, '--spares',
+                       plan_path, '--lef', os.path.join(KIT, 'asap7sc7p5t_28_R_1x_220121a.lef')]
+            if edits is not None:
+                edits_path = os.path.join(folder, 'change.edits')
+                with open(edits_path, 'w') as output:
+                    output.write(''.join('connect %s %s %s\n' % edit for edit in edits))
+                command += ['--rewired', edits_path]
+            result = subprocess.run(command, capture_output=True, text=True)
         self.assertIn('spares: 2 groups', result.stdout, result.stdout + result.stderr)
         return result, [line for line in result.stdout.splitlines()
                         if line.startswith(('FAIL spare', 'FAIL tie', 'FAIL logic cell'))]
@@ -146,6 +151,21 @@ class SpareCellsTest(unittest.TestCase):
         self.assertIn('FAIL spare spare_00_aoi is not FIXED at its site', faults)
         self.assertIn('FAIL spare spare_00_nand0 input B is not on its tie', faults)
         self.assertIn('FAIL spare spare_00_nor1 output Y is not open', faults)
+
+    def test_spares_rewired_by_a_change_pass(self):
+        result, faults = self.check(
+            extra_nets=[('logic_net', [('spare_00_nand0', 'B'), ('spare_00_nor1', 'Y')])],
+            edits=[('spare_00_nand0', 'B', 'logic_net'), ('spare_00_nor1', 'Y', 'logic_net')])
+        self.assertEqual(faults, [])
+        self.assertIn('nand 3, nor 3', result.stdout)
+        self.assertIn('left, 2 used by the change', result.stdout)
+
+    def test_spare_off_the_change_net_fails(self):
+        result, faults = self.check(
+            extra_nets=[('logic_net', [('spare_00_nand0', 'B')])],
+            edits=[('spare_00_nand0', 'B', 'other_net')])
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('FAIL spare spare_00_nand0 pin B is on logic_net, not on other_net as the change has it', faults)
 
     def test_flop_on_the_wrong_clock_fails(self):
         result, faults = self.check(planned_clocks={'01': 'clk_ring'})
