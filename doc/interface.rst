@@ -669,18 +669,29 @@ its leaf or fault, so a walk that ends at level L makes L - SL + 1 reads.
 Walk-cache fills and invalidations go on exactly as while the bit is 0, so
 the cache stays coherent and is used again from the first walk after the bit
 is cleared. The TLB and the context cache are not affected, and neither are
-translations, faults, responses or their order. While the bit is 0 the block
-behaves as in release 1.1.
+responses or their order. While the bit is 0 the block behaves as in release
+1.1. A write that faults before its walk (stream disabled, stream out of
+range, address size of the IPA) makes no descriptor read with the bit either
+way.
+
+Translations and faults are the same with the bit at 1 as at 0 as long as
+software keeps to the caching rules, that is, invalidates after changing a
+table, and memory answers every descriptor read with OKAY. A walk with the bit
+at 1 reads every level, so it sees what a walk-cache hit would skip. For
+example, a level-1 descriptor read that returns SLVERR gives an external
+fault with the bit at 1, where a walk that hits the level-2 entry reads only
+level 3 and translates.
 
 The walk-cache statement above then no longer holds, and the read count of a
 sequence of TLB misses becomes that of the tables alone. For example, take
-one stream with SL 0, a walk cache emptied by an invalidation, and sixteen
-writes in turn, each to a page that is not in the TLB: eight pages of one
-2 MB region mapped by a level-3 table, then eight pages of one 2 MB block.
-With the bit at 0 they make 4 + 7 x 1 + 3 + 7 x 0 = 14 descriptor reads
-(``bench_walk_reads_cache_on``). With the bit at 1 they make 8 x 4 + 8 x 3 =
-56 (``bench_walk_reads_cache_off``). Context reads are not counted, since
-the context is cached before the sequence starts.
+one stream with SL 0, a walk cache emptied by an invalidation, and 24 writes
+in turn, each to a page that is not in the TLB: eight pages of one 2 MB
+region mapped by a level-3 table, then eight pages of one 2 MB block, then
+eight pages of one 1 GB block. With the bit at 0 they make 4 + 7 x 1 + 3 +
+7 x 0 + 2 + 7 x 0 = 16 descriptor reads (``bench_walk_reads_cache_on``).
+With the bit at 1 they make 8 x 4 + 8 x 3 + 8 x 2 = 72
+(``bench_walk_reads_cache_off``). Context reads are not counted, since the
+context is cached before the sequence starts.
 
 Faults
 ======
@@ -865,7 +876,9 @@ Registers
 =========
 
 All registers are 32 bits, on ``clk_core``, and reset by ``rst_core_n``.
-Reserved bits read 0 and ignore writes. Writes to read-only registers are
+Reserved bits read 0 and ignore writes, and software writes them as 0.
+Release 1.2 keeps the ``ID`` value of release 1.1, so software finds
+``CTRL.WALK_CACHE_OFF`` by writing it and reading it back. Writes to read-only registers are
 ignored and answered OK, and reads of write-only registers return 0.
 
 .. list-table::
@@ -1020,8 +1033,10 @@ is affected. An access in progress when the ring reset starts gets no
 response. Whether a write that the node had already taken takes effect is
 free, and a ``CTX_INV`` that the core had accepted completes. Either way the
 first access after the ring reset is answered with its own data and status,
-never with an older access's. The core registers, ``CTRL.WALK_CACHE_OFF``
-among them, keep their values through a ring reset alone.
+never with an older access's. Whether or not such a write took effect is
+settled before the first access after the ring reset is answered. The core
+registers, ``CTRL.WALK_CACHE_OFF`` among them, keep their values through a
+ring reset alone.
 
 First cycle after each reset
 ----------------------------
@@ -1152,10 +1167,12 @@ Where requests meet
        new value. For writes accepted earlier the order is free.
    * - ``CTRL.WALK_CACHE_OFF`` written during traffic or during a walk
      - Walks of writes accepted on ``ing_aw`` after the ring write's response
-       see the new value. A write accepted earlier, whose walk may be in
-       progress at the register write, gets the same translation, fault and
-       response either way. Only its number of descriptor reads is free,
-       between the count with the bit at 1 and the count with it at 0.
+       see the new value. For a write accepted earlier, whose walk may be in
+       progress at the register write, either value is allowed. Within the
+       caching rules (Turning the walk cache off) it gets the same
+       translation, fault and response either way, and only its number of
+       descriptor reads is free, between the count with the bit at 1 and the
+       count with it at 0.
    * - Invalidation or sync with ``CTRL.WALK_CACHE_OFF`` at 1
      - As with the bit at 0. An invalidation still removes walk-cache
        entries, including those filled while the bit was 1, and a sync is

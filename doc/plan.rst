@@ -1608,7 +1608,7 @@ limits and adds a frozen check against release 1.1's routed DEF: ports,
 pins, pin order, outline, placement, base layers and the clock tree may not
 change. Its goals hold cells added, removed, resized and moved at 0, nets
 rerouted at 24, and the bench's read counts of the fixed sequence of misses
-in *smmu_write interface*, section Caching, at 14 with the bit clear and 56
+in *smmu_write interface*, section Caching, at 16 with the bit clear and 72
 with it set. The layout netlist is proved equal to the patched RTL with scan
 held off. In the checker's copy of the netlist the spare flop carries the
 RTL register's name, since a register that never changes in random runs

@@ -30,11 +30,18 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "nets_rerouted"
+min = 24
+max = 24
+
+# read counts of the fixed sequence of misses in the interface
+# specification, section Caching
+[[goal]]
 figure = "bench_walk_reads_cache_on"
-min = 14
-max = 14
+min = 16
+max = 16
 
 [[goal]]
 figure = "bench_walk_reads_cache_off"
-min = 56
-max = 56
+min = 72
+max = 72

@@ -1,6 +1,6 @@
 diff -ru a/model/smmu_model.py b/model/smmu_model.py
---- a/model/smmu_model.py	2026-12-23 06:31:09.286117586 +0000
-+++ b/model/smmu_model.py	2026-12-23 06:32:55.728423193 +0000
+--- a/model/smmu_model.py	2026-12-23 07:39:37.568159774 +0000
++++ b/model/smmu_model.py	2026-12-23 07:39:37.574594801 +0000
 @@ -46,6 +46,7 @@
  PA_MASK = (1 << 48) - 1
  COUNT_MAX = (1 << 32) - 1
@@ -135,9 +135,9 @@ diff -ru a/model/smmu_model.py b/model/smmu_model.py
              for way in range(2):
                  entry = self.tlb[index][way]
 diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
---- a/model/test_smmu_model.py	2026-12-23 06:31:09.286282936 +0000
-+++ b/model/test_smmu_model.py	2026-12-23 06:32:55.883330756 +0000
-@@ -8,18 +8,25 @@
+--- a/model/test_smmu_model.py	2026-12-23 07:39:37.568224426 +0000
++++ b/model/test_smmu_model.py	2026-12-23 07:39:49.928677239 +0000
+@@ -8,18 +8,26 @@
      INV_OP_VMID, INV_OP_VMID_ADDR, REG_CTRL, REG_CTX_INV, REG_ECC_CORRECTED, REG_ECC_INJECT,
      REG_ECC_UNCORRECTED, REG_FAULT_ADDR_LO, REG_FAULT_COUNT, REG_FAULT_STATUS, REG_ID,
      REG_STRTAB_BASE_HI, REG_STRTAB_BASE_LO, REG_STRTAB_SIZE, RESP_OKAY, RESP_SLVERR,
@@ -151,6 +151,7 @@ diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
 +# eight pages under one level-3 table, then eight pages of one 2 MB block
 +TABLE_PAGES = [(0x12_3440_0000 + 0x1000 * page, 0x7_0000_0000 + 0x1000 * page) for page in range(8)]
 +BLOCK_PAGES = [(0x12_3460_0000 + 0x1000 * page, 0x8_0020_0000 + 0x1000 * page) for page in range(8)]
++GIGA_PAGES = [(0x12_8000_0000 + 0x1000 * page, 0x9_4000_0000 + 0x1000 * page) for page in range(8)]
 +
  
  class ModelTest(unittest.TestCase):
@@ -164,7 +165,7 @@ diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
          self.model.write_register(REG_STRTAB_BASE_LO, STRTAB & 0xFFFFFFFF)
          self.model.write_register(REG_STRTAB_BASE_HI, STRTAB >> 32)
          self.model.write_register(REG_STRTAB_SIZE, 8)
-@@ -59,8 +66,9 @@
+@@ -59,8 +67,9 @@
          for offset in (0x0, 0x1000, 0x1F_F000):
              write, egress = self.send(1, 0x4020_0000 + offset + 0x10)
              self.assertEqual(egress[0].addr, 0x8_0060_0010 + offset)
@@ -176,7 +177,7 @@ diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
  
      def test_faults(self):
          tables = self.stream(2, vmid=7, slot=2, start_level=1)
-@@ -186,6 +194,90 @@
+@@ -186,6 +195,91 @@
          self.model.egress_b(1)
          self.assertEqual(self.model.ingress_b(), [(1, RESP_OKAY)])
  
@@ -187,6 +188,7 @@ diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
 +        for ipa, pa in TABLE_PAGES:
 +            tables.map(ipa, pa)
 +        tables.map(BLOCK_PAGES[0][0], BLOCK_PAGES[0][1], level=2)
++        tables.map(GIGA_PAGES[0][0], GIGA_PAGES[0][1], level=1)
 +        self.send(10, TABLE_PAGES[0][0])
 +        self.model.message(INV_OP_VMID, vmid=20)
 +
@@ -210,12 +212,12 @@ diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
 +
 +    def test_walk_cache_on_reads(self):
 +        self.walk_cache_stream()
-+        self.assertEqual(self.reads(TABLE_PAGES + BLOCK_PAGES), 4 + 7 * 1 + 3 + 7 * 0)
++        self.assertEqual(self.reads(TABLE_PAGES + BLOCK_PAGES + GIGA_PAGES), 4 + 7 * 1 + 3 + 7 * 0 + 2 + 7 * 0)
 +
 +    def test_walk_cache_off_reads(self):
 +        self.walk_cache_stream()
 +        self.model.write_register(REG_CTRL, 0b11)
-+        self.assertEqual(self.reads(TABLE_PAGES + BLOCK_PAGES), 8 * 4 + 8 * 3)
++        self.assertEqual(self.reads(TABLE_PAGES + BLOCK_PAGES + GIGA_PAGES), 8 * 4 + 8 * 3 + 8 * 2)
 +
 +    def test_walk_cache_filled_while_off(self):
 +        self.walk_cache_stream()
