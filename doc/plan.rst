@@ -1532,7 +1532,13 @@ that a single net carries it to all its uses. Run on release 1.1 it finds:
 Group 44 (control, at 111.24, 196.83 um) is the nearest group with all nine
 cells that the register and the hit gates need, 8.3 um from the centre of
 their pins. Group 39 (west band, at 13.77, 171.72 um) lies 5.5 um from
-``reg_ack_rdata[1]``. Both are within the plan's spare reach. The change uses
+``reg_ack_rdata[1]``. Both lie within the plan's spare reach of the cells
+they serve, but one net they join does not: the only net that carries
+"address not 0" starts 46.8 um from group 39 and runs east from there, so
+the read-back adds a branch of about 50 um to it. Its paths come from the
+ring node's address registers and have 349 ps of setup in release 1.1, so
+the load (about 55 ps by the figures of Timing budgets) is taken there
+rather than a spare buffer. The change uses
 13 of the 768 spares: from group 44 the flop, both NOR2, both NAND2, both INV,
 the AOI21 and the BUFx4, and from group 39 both NOR2, the AOI21 and one INV.
 
@@ -1547,9 +1553,10 @@ longest other additions are ``_042336_`` (74 to 122 um, a branch to group
 
 The budget of every touched path follows from the slack through each
 rerouted net in release 1.1 (sign-off's extraction, both modes, each corner
-in a session of its own) and the delay that the change adds: two gate levels
-(about 40 ps at SS) on each valid bit, one on the read-back data, and the
-wires above. Setup at SS and hold at FF set the limits:
+in a session of its own) and the delay that the change adds, at about 50 ps
+a gate level at SS (Timing budgets) and 1.2 ps a um of added wire: two levels
+on each valid bit and on the read-back data, and the loads and wires above.
+Setup at SS and hold at FF set the limits:
 
 .. list-table::
    :header-rows: 1
@@ -1562,43 +1569,66 @@ wires above. Setup at SS and hold at FF set the limits:
      - Budget
    * - level-2 valid bit
      - +231.8 ps
-     - 60 ps
+     - 120 ps
      - +115.3 ps
      - none needed
    * - level-1 valid bit
      - +180.0 ps
-     - 60 ps
+     - 120 ps
      - +157.2 ps
      - none needed
    * - ``reg_ack_rdata[1]`` D
      - +236.0 ps
-     - 50 ps
+     - 115 ps
      - +49.4 ps
      - none needed
    * - new register's D
      - (tied)
      - 1,250 ps cycle
      - (tied)
-     - 8 ps uncertainty
+     - 8 ps and skew
    * - ``QN`` to the walker and read-back
      - +1,089.4 ps (scan)
      - 1,250 ps cycle
      - +21.5 ps (scan)
-     - unchanged
+     - 8 ps and skew
    * - inverted core reset
      - +106.1 ps
-     - 5 ps of load
+     - 15 ps of load
      - +68.6 ps
      - none needed
+   * - address not 0
+     - +348.6 ps
+     - 55 ps of load
+     - (no hold check)
+     - none needed
+   * - CTRL write enable
+     - +507.0 ps
+     - 25 ps of load
+     - +176.8 ps
+     - none needed
+   * - write data bit 1
+     - +804.5 ps
+     - 15 ps of load
+     - (no hold check)
+     - none needed
+   * - access not accepted, register write
+     - +611.4 and +476.2 ps
+     - 10 ps of load
+     - +100.3 and +138.6 ps
+     - none needed
 
-The worst setup of any touched path stays on the reset net, more than 50 ps
-above the block's worst (+46.8 ps at SS), so the change cannot set the
-block's setup. Hold on the new paths gains from the added gates. The
-typical corner lies between the two, and the shift mode sees the same hold
-(every functional path is timed in shift too) and setup above 4 ns. The
-measured slacks after the change are in the run record. No timing fix is
-planned. If one were needed, it would use spare buffers or other spares,
-never a base-layer change.
+By these budgets the level-1 valid bit becomes the tightest touched path,
+at about +60 ps, still above the block's worst (+46.8 ps at SS), so the
+change is not expected to set the block's setup. The new paths that start at
+the spare flop's QN (to the walker, the read-back and the flop's own D) have
+no release figure. Each has the flop's clock-to-output and at least one gate
+at FF, about 40 ps, against the 8 ps hold uncertainty and the clock skew
+between neighbouring leaves (under 30 ps). The typical corner lies between
+the two, and the shift mode sees the same hold (every functional path is
+timed in shift too) and setup above 4 ns. The measured slacks after the
+change are in the run record. No timing fix is planned. If one were needed,
+it would use spare buffers or other spares, never a base-layer change.
 
 Sign-off of the change
 ----------------------
@@ -1612,7 +1642,14 @@ in *smmu_write interface*, section Caching, at 16 with the bit clear and 72
 with it set. The layout netlist is proved equal to the patched RTL with scan
 held off. In the checker's copy of the netlist the spare flop carries the
 RTL register's name, since a register that never changes in random runs
-cannot be paired by its behaviour.
+cannot be paired by its behaviour. The project's own checks run on the
+change's layout too: the scan shift through every chain (one of which now
+passes the used flop), the four-state reset run of the patched RTL and
+netlist, the SLVT share, the banned cells, and the floorplan and spare check,
+which holds every rewired spare pin to the net that the edit list names and
+every other spare to its tie. Sign-off's gate-level run of the bench, with
+every test of release 1.1 unchanged and the bit left at 0, shows the
+netlist behaving as release 1.1.
 
 Timing budgets
 ==============
