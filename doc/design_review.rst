@@ -546,3 +546,95 @@ review took the platform's track pattern as given.
        and the outline comment of the specification's limits now gives
        145.728 x 291.60 um.
      - sign-off goal die_area_um2
+
+Review of release 1.2
+=====================
+
+Release 1.2 adds ``CTRL.WALK_CACHE_OFF`` in metal alone. The changed
+specification and the plan's section on the change were read against the
+requirements alone, before any layout work, with nothing run and no RTL,
+bench or script read. W1 to W9 are what that read found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The fixed sequence of misses held no 1 GB block, so a design that
+       gated only the level-2 hit gave the goals' 14 and 56 reads, as did one
+       that stopped fills while the bit was set.
+     - major
+     - Eight pages of one 1 GB block join the sequence (16 and 72 reads).
+       A separate case fills entries with the bit set and uses them after it
+       is cleared.
+     - sign-off goals bench_walk_reads_cache_on and _off; bench run
+       walk_cache
+   * - W2
+     - The only "address not 0" net starts 46.8 um from group 39, beyond the
+       spare reach, and the budget table left out five of the ten existing
+       nets that the change loads.
+     - major
+     - The plan states the branch and its load (about 55 ps against 349 ps
+       of setup) and gives every rerouted net a row.
+     - run 26 (slack through every rerouted net, before and after)
+   * - W3
+     - The budgets counted two gate levels as 40 ps, where Timing budgets
+       gives 50 ps a level, and the read-back gains two levels, not one. The
+       level-1 valid bit is then the tightest touched path, at about +60 ps.
+       The hold of paths from the spare flop was not derived.
+     - minor
+     - Budgets at 50 ps a level, the read-back at two levels, the hold of
+       the new paths estimated and taken from the run.
+     - run 26; sign-off slack
+   * - W4
+     - The floorplan check's spare rules (inputs on the tie, outputs open,
+       flop output to one scan input) fail on the 13 spares the change uses.
+     - minor
+     - The check takes the change's edit list and holds each rewired pin to
+       the net it names, every other spare to the original rules.
+     - floorplan check of the change's layout, and its tests on bad inputs
+   * - W5
+     - "Same translation, fault and response either way" is false when a
+       level-1 read returns SLVERR, or a table changed without an
+       invalidation: the walk with the bit set reads what a hit skips.
+     - minor
+     - The specification limits the statement to the caching rules and
+       OKAY reads, gives the SLVERR case, and allows either outcome for a
+       walk that overlaps the register write.
+     - bench run walk_cache (SLVERR on a level-1 read at both settings)
+   * - W6
+     - Nothing said whether an IPA outside the start level's range makes
+       descriptor reads with the bit set.
+     - note
+     - The specification states that a write that faults before its walk
+       makes no descriptor read either way.
+     - bench run walk_cache
+   * - W7
+     - Nothing said by when a ``CTRL`` write cut by a ring reset has
+       settled.
+     - note
+     - It is settled before the first access after the ring reset is
+       answered.
+     - bench run walk_cache_reset
+   * - W8
+     - Software that writes ``CTRL`` = 0xFFFF_FFFF now turns the walk cache
+       off, and ``ID`` does not tell release 1.2 from 1.1.
+     - note
+     - Software writes reserved bits as 0 and finds the bit by writing and
+       reading it back. Both are stated in Registers and in the integration
+       notes.
+     - bench run walk_cache (read-back)
+   * - W9
+     - The change's sign-off named neither the scan shift nor the
+       four-state run on its netlist, nor a check that the block with the
+       bit at 0 still behaves as release 1.1.
+     - note
+     - The project's checks run on the change's layout, and sign-off's
+       gate-level run takes every bench test of release 1.1, unchanged, on
+       the change's netlist with the bit at 0.
+     - checks on the change's layout; sign-off gatesim (run 26)
