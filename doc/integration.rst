@@ -11,6 +11,27 @@ behaviour are specified in *smmu_write interface*, and the floorplan and
 budgets are derived in *smmu_write: stage-2 write translation block*, sections
 Floorplan and Timing budgets.
 
+Release 1.2
+===========
+
+Release 1.2 adds one control bit, ``CTRL.WALK_CACHE_OFF`` (*smmu_write
+interface*, sections Registers and Caching), as a change in metal only on
+the layout of release 1.1. For the top level:
+
+* The abstract is the same file as release 1.1's (``make handoff`` compares
+  them), so pins, outline, blockages and the M9 supply pins are unchanged,
+  and so are the floorplan and the power grid at the top.
+* The netlist, GDS and parasitics are new and replace release 1.1's. No cell
+  was added, removed, resized or moved, and the clock trees are unchanged.
+* The timing models and constraints are rebuilt from the new layout. Of the
+  port paths, the change touches only ``rst_core_n``'s, which gain the new
+  register as one more endpoint. The clock arrivals at the port registers
+  are as in release 1.1 (run 26 gives the figures).
+* The RTL in the package is release 1.1's with the change's patch applied.
+  Top-level simulation needs no new model.
+* Software writes the reserved bits of ``CTRL`` as 0. ``ID`` is unchanged,
+  so software finds the new bit by writing it and reading it back.
+
 Hand-off package
 ================
 
@@ -27,8 +48,9 @@ level will. The package holds:
    * - Folder
      - Contents
    * - ``rtl/``
-     - the RTL, and ``files.f``, which lists it in compile order with paths
-       from the package's top folder
+     - the RTL of the release (for release 1.2, release 1.1's RTL with the
+       change's patch applied), and ``files.f``, which lists it in compile
+       order with paths from the package's top folder
    * - ``sim_models/``
      - simulation models of the five SRAM macros and of the clock-gate cell,
        for simulating the RTL, with the package in which the SRAM models
