@@ -51,7 +51,7 @@ endef
 # worst slacks, in the routed block (flat) or its timing model (model)
 define pnr_port_slack
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	PNR_RESULTS=$(PNR_DIR) SLACK_DESIGN=$(1) SLACK_CORNER=$(2) SLACK_SDC=$(3) SLACK_LIB_FILES="$(4)" SLACK_OUT=$(5) \
+	PNR_RESULTS=$(PNR_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) SLACK_DESIGN=$(1) SLACK_CORNER=$(2) SLACK_SDC=$(3) SLACK_LIB_FILES="$(4)" SLACK_OUT=$(5) \
 		SLACK_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v taskset -c $(PNR_CPUS) $(PNR) -exit flow/port_slack.tcl \
 		> $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
 endef
