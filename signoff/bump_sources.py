@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the [power] feed points of signoff/smmu_write.toml.
+"""Write the [power] feed points of the sign-off settings (signoff/smmu_write.common.toml).
 
 The top level's bumps are 16 um pads in a checkerboard of VDD and VSS, in
 rows 50 um apart, each rail's bumps 51.84 um apart across and shifted by half

@@ -10,7 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 GENERATOR = ROOT / "signoff" / "bump_sources.py"
-CONFIG = ROOT / "signoff" / "smmu_write.toml"
+CONFIG = ROOT / "signoff" / "smmu_write.common.toml"
 CASES = ROOT / "tests" / "cases" / "bump_sources"
 SHIFT = re.compile(r"^# (VDD|VSS) bumps shifted by (\S+) um in x and (\S+) um in y$", re.MULTILINE)
 
