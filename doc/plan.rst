@@ -1546,7 +1546,10 @@ Wires and timing
 ----------------
 
 The change reroutes 24 nets: the 12 new nets, the 10 existing nets that gain
-or lose a pin, and the two groups' tie nets. The new wire is about 300 um, of
+or lose a pin, and the two groups' tie nets. Only those nets lose their wires
+and are routed again, on M2 to M7. No cell moves, so the fillers stay where
+they are, and the supply connections of the rewired spares are made again
+before the layout is written. The new wire is about 300 um, of
 which 135 um is the buffered ``QN`` that runs west to the read-back. The
 longest other additions are ``_042336_`` (74 to 122 um, a branch to group
 39) and the two gated valid bits (17 and 15 um from group 44 to their loads).

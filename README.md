@@ -15,19 +15,21 @@ restricted cell list, about 50,000 cells and ten SRAM macros, placed flat.
 
 A larger picture of the routed layout is in `doc/images/layout.png`, and the
 cells' placement density in `doc/images/density.png` (both drawn from the
-layout of run 21, which runs 22 and 23 rebuilt unchanged).
+layout of run 21, which runs 22 and 23 rebuilt unchanged). Release 1.2 keeps
+every cell and base-layer shape of that layout and reroutes 24 of its nets.
 
 ## Targets and results
 
-Figures are from run 23 (`runs/23_release.rst`), the release run of release
-1.1 from a fresh clone of commit 688abce, except where another source is
-named. The block is one flat level, so its sign-off timing is the flat
-timing. SRAM timing and power rest on the kit's typical-only SRAM views, so
-figures that touch the SRAMs are estimates.
+Figures are those of release 1.2 from run 27 (`runs/27_release.rst`), the
+release run from a fresh clone, except where another source is named.
+`doc/release-1.2.rst` sets them beside release 1.1's. The block is one flat
+level, so its sign-off timing is the flat timing. SRAM timing and power rest
+on the kit's typical-only SRAM views, so figures that touch the SRAMs are
+estimates.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +46.8 ps slack (func) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +47.2 ps slack (func; release 1.1 +46.8 ps) |
 | Hold, 8 ps uncertainty, every corner | met | +5.8 ps slack at FF (func and shift) |
 | Ring clock 200 MHz, scan shift 100 MHz | met | 5 ns met in func; shift setup slack 3.93 ns, `scan_en` timed |
 | Port budgets (egress 812 ps, read master and invalidation 560 ps, ingress 500 ps, ring 2.5 ns) | met from the mean clock arrival | met; port registers within 9.8 ps of the mean (limit 62.5 ps) |
@@ -37,7 +39,9 @@ figures that touch the SRAMs are estimates.
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 |
 | Static IR drop, 4 mW in each macro | 3% per rail (the block's share 2%) | 1.68% VDD, 1.34% VSS, each at its worst of eighteen bump alignments (run 21) |
 | Cells | about 50,000 | 51,338 logic cells at `TRACKER_DEPTH` = 48 (51,492 with buffers and ties), and 768 spares in 64 groups |
-| Spare cells | 1 to 2% of the logic, denser in control | 768 (1.5%): NAND2 128, NOR2 128, INV 128, AOI21 64, OAI21 64, XOR2 64, BUFx2 64, BUFx4 64, scan flip-flops 64; farthest logic cell 22.4 um (control) and 30.3 um (data path) from a spare of its kind |
+| Spare cells | 1 to 2% of the logic, denser in control | 768 (1.5%): NAND2 128, NOR2 128, INV 128, AOI21 64, OAI21 64, XOR2 64, BUFx2 64, BUFx4 64, scan flip-flops 64; 13 used by release 1.2, 755 left; farthest logic cell from a spare of its kind left 22.4 um (control) and 30.3 um (data path) |
+| Release 1.2 in metal only | no cell added, removed, resized or moved; base layers, pins and clock tree frozen | 0, 0, 0, 0; sign-off's frozen check 0 changes; 24 nets rerouted |
+| Walk reads of the fixed sequence of misses, `CTRL.WALK_CACHE_OFF` at 0 / 1 | 16 / 72 | 16 / 72 (bench run walk_cache) |
 | TLB-hit throughput | at least 0.99 beats a cycle | 1.00 (bench run workload) |
 | Sync acknowledge after the last B | at most 6 cycles | 4 cycles (bench run sync) |
 | Sync counter update | one cycle, with bypass | back-to-back completions and issues of one slot in bench run sync; counts carried across every bit in bench run counts |
