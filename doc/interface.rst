@@ -684,8 +684,9 @@ level 3 and translates.
 
 The walk-cache statement above then no longer holds, and the read count of a
 sequence of TLB misses becomes that of the tables alone. For example, take
-one stream with SL 0, a walk cache emptied by an invalidation, and 24 writes
-in turn, each to a page that is not in the TLB: eight pages of one 2 MB
+one stream with SL 0, a walk cache emptied by an invalidation whose sync has
+been acknowledged, and 24 writes in turn, each to a page that is not in the
+TLB: eight pages of one 2 MB
 region mapped by a level-3 table, then eight pages of one 2 MB block, then
 eight pages of one 1 GB block. With the bit at 0 they make 4 + 7 x 1 + 3 +
 7 x 0 + 2 + 7 x 0 = 16 descriptor reads (``bench_walk_reads_cache_on``).
