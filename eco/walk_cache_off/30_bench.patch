@@ -73,7 +73,7 @@
      reg_expect(REG_ECC_CORRECTED, 32'd0, '1);
      configure(1'b1);
      clear_fault_record();
-@@ -3485,6 +3504,915 @@
+@@ -3485,6 +3504,927 @@
               ring_responses);
    endtask
  
@@ -213,8 +213,8 @@
 +  endtask
 +
 +  // Walk checks run in order from one process. The simulator's build expands
-+  // every call of a task with ring accesses in place, so one caller keeps it
-+  // within minutes.
++  // every call of a task with ring accesses in place, so walk_expect is called
++  // from here alone.
 +  localparam int STEP_WALK = 0;
 +  localparam int STEP_INVALIDATE = 1;
 +  localparam int STEP_MOVE_TABLE = 2;
@@ -566,208 +566,215 @@
 +    toggle_done = 1'b1;
 +  endtask
 +
++  // The body runs as a separate process, which the simulator's build compiles
++  // as a function of its own. Expanded into the main sequence it would more
++  // than double the build time.
 +  task automatic test_walk_cache();
-+    int reads [2];
-+    int first;
-+    int context_before;
-+    int tag;
-+    int measured;
-+    int uid;
-+    int vmx;
-+    int toggles [$];
-+    logic [47:0] region;
-+    logic [47:0] block;
-+    logic [47:0] gigabyte;
-+    logic [47:0] page;
-+    logic [43:0] error_beat;
 +    fork
-+      walk_step_server();
-+    join_none
-+    warm_up();
-+    clear_fault_record();
-+    ctrl_register_cases();
++      begin
++        int reads [2];
++        int first;
++        int context_before;
++        int tag;
++        int measured;
++        int uid;
++        int vmx;
++        int toggles [$];
++        logic [47:0] region;
++        logic [47:0] block;
++        logic [47:0] gigabyte;
++        logic [47:0] page;
++        logic [43:0] error_beat;
++        fork
++          walk_step_server();
++        join_none
++        warm_up();
++        clear_fault_record();
++        ctrl_register_cases();
 +
-+    // Twenty-four TLB misses of one SL 0 stream whose context is cached, after
-+    // an invalidation has emptied the walk cache: eight pages under one level-3
-+    // table, eight of one 2 MB block and eight of one 1 GB block. They take 16
-+    // descriptor reads with the walk cache in use and 72 with it off. The three
-+    // regions sit at different walk-cache indexes (IPA[28:21] for level-2
-+    // entries, IPA[37:30] for level-1 blocks) so that none evicts another.
-+    region = unused_region(0, 21);
-+    for (int p = 0; p < 8; p++) begin
-+      map(0, region + 48'(p * 61 % 512) * 48'h1000, 3, random_pa(12), LEAF_OK);
-+    end
-+    block = unused_region(0, 21);
-+    while (block[28:21] == region[28:21]) begin
-+      block = unused_region(0, 21);
-+    end
-+    map(0, block, 2, random_pa(21), LEAF_OK);
-+    gigabyte = unused_region(0, 30);
-+    while (gigabyte[37:30] == region[28:21] || gigabyte[37:30] == block[28:21]) begin
-+      gigabyte = unused_region(0, 30);
-+    end
-+    map(0, gigabyte, 1, random_pa(30), LEAF_OK);
-+    for (int off = 0; off < 2; off++) begin
-+      walk_cache_off(off != 0);
-+      send_write(new_write(16'(hot_sid[0]), {16'd0, hot_page[0][0]}, 0, 1));
-+      quiesce(3000);
-+      invalidate_and_sync(INV_OP_VMID, vms[0].vmid, '0);
-+      first = descriptor_log.size();
-+      context_before = context_reads;
-+      walk_cache_window_start();
-+      for (int i = 0; i < 8; i++) begin
-+        add_walk(off, 0, region + 48'(i * 61 % 512) * 48'h1000, (off != 0 || i == 0) ? 4 : 1,
-+                 $sformatf("sequence with the bit at %0d, write %0d", off, i));
++        // Twenty-four TLB misses of one SL 0 stream whose context is cached, after
++        // an invalidation has emptied the walk cache: eight pages under one level-3
++        // table, eight of one 2 MB block and eight of one 1 GB block. They take 16
++        // descriptor reads with the walk cache in use and 72 with it off. The three
++        // regions sit at different walk-cache indexes (IPA[28:21] for level-2
++        // entries, IPA[37:30] for level-1 blocks) so that none evicts another.
++        region = unused_region(0, 21);
++        for (int p = 0; p < 8; p++) begin
++          map(0, region + 48'(p * 61 % 512) * 48'h1000, 3, random_pa(12), LEAF_OK);
++        end
++        block = unused_region(0, 21);
++        while (block[28:21] == region[28:21]) begin
++          block = unused_region(0, 21);
++        end
++        map(0, block, 2, random_pa(21), LEAF_OK);
++        gigabyte = unused_region(0, 30);
++        while (gigabyte[37:30] == region[28:21] || gigabyte[37:30] == block[28:21]) begin
++          gigabyte = unused_region(0, 30);
++        end
++        map(0, gigabyte, 1, random_pa(30), LEAF_OK);
++        for (int off = 0; off < 2; off++) begin
++          walk_cache_off(off != 0);
++          send_write(new_write(16'(hot_sid[0]), {16'd0, hot_page[0][0]}, 0, 1));
++          quiesce(3000);
++          invalidate_and_sync(INV_OP_VMID, vms[0].vmid, '0);
++          first = descriptor_log.size();
++          context_before = context_reads;
++          walk_cache_window_start();
++          for (int i = 0; i < 8; i++) begin
++            add_walk(off, 0, region + 48'(i * 61 % 512) * 48'h1000, (off != 0 || i == 0) ? 4 : 1,
++                     $sformatf("sequence with the bit at %0d, write %0d", off, i));
++          end
++          for (int i = 0; i < 8; i++) begin
++            add_walk(off, 0, block + 48'(i * 83 % 512) * 48'h1000, (off != 0 || i == 0) ? 3 : 0,
++                     $sformatf("sequence with the bit at %0d, write %0d", off, i + 8));
++          end
++          for (int i = 0; i < 8; i++) begin
++            add_walk(off, 0, gigabyte + 48'(i * 40973 % 262144) * 48'h1000, (off != 0 || i == 0) ? 2 : 0,
++                     $sformatf("sequence with the bit at %0d, write %0d", off, i + 16));
++          end
++          run_walk_steps();
++          walk_cache_window_check(24, "fixed sequence");
++          reads[off] = descriptor_log.size() - first;
++          if (context_reads != context_before) begin
++            fail($sformatf("sequence with the bit at %0d: %0d context reads, but the context was cached", off,
++                           context_reads - context_before));
++          end
++        end
++        $display("FIGURE walk_reads_cache_on %0d", reads[0]);
++        $display("FIGURE walk_reads_cache_off %0d", reads[1]);
++        if (reads[0] != 16) begin
++          fail($sformatf("sequence with the walk cache in use made %0d descriptor reads, expected 16", reads[0]));
++        end
++        if (reads[1] != 72) begin
++          fail($sformatf("sequence with the walk cache off made %0d descriptor reads, expected 72", reads[1]));
++        end
++
++        // Entries filled while the bit is set serve walks once it is clear. A
++        // design that stopped fills would read all four levels again.
++        region = unused_region(0, 21);
++        add_walk(1, 0, new_page(0, region, LEAF_OK), 4, "first page of a region, bit set");
++        add_walk(0, 0, new_page(0, region, LEAF_OK), 1, "second page of the region, bit cleared");
++        run_walk_steps();
++
++        // Level-1 read answered SLVERR. A hit on the cached level-2 entry skips it
++        // and translates, and a walk with the bit set reads it and faults.
++        region = unused_region(0, 21);
++        add_walk(0, 0, new_page(0, region, LEAF_OK), 4, "first page of a region, bit clear");
++        run_walk_steps();
++        error_beat = leaf_address(0, region, 1) >> 4;
++        mem_error_skipped[error_beat] = 1'b1;
++        add_walk(0, 0, new_page(0, region, LEAF_OK), 1, "level-1 read answering SLVERR, bit clear");
++        run_walk_steps();
++        mem_error_skipped.delete(error_beat);
++        mem_error[error_beat] = 1'b1;
++        add_walk(1, 0, new_page(0, region, LEAF_OK), 2, "level-1 read answering SLVERR, bit set");
++        run_walk_steps();
++        mem_error.delete(error_beat);
++        add_walk(0, 0, new_page(0, region, LEAF_OK), -2, "page after the SLVERR, bit clear");
++        run_walk_steps();
++
++        // every start level, then invalidations
++        for (int v = 0; v < 4; v++) begin
++          start_level_steps(v);
++        end
++        invalidation_steps();
++        run_walk_steps();
++
++        // invalidation held behind a slow walk with the bit set
++        walk_cache_off(1'b1);
++        region = unused_region(0, 21);
++        page = new_page(0, region, LEAF_OK);
++        mem_min = 150;
++        mem_max = 150;
++        uid = new_write(16'(hot_sid[0]), {16'd0, page}, 0, 1);
++        first = descriptor_log.size();
++        send_write(uid);
++        while (descriptor_log.size() == first) begin
++          @(posedge clk_core);
++        end
++        invalidate_and_sync(INV_OP_VMID_ADDR, vms[0].vmid, page);
++        mem_min = 2;
++        mem_max = 6;
++        quiesce(5000);
++        add_walk(0, 0, new_page(0, region, LEAF_OK), 4, "page beside a walk that an invalidation followed");
++        add_walk(0, 0, page, 1, "page walked before its address invalidation");
++        run_walk_steps();
++
++        // syncs with the bit set keep their bound
++        walk_cache_off(1'b1);
++        warm_up();
++        wait_cycles(300);
++        measured = uncontended_count;
++        for (int n = 1; n <= 3; n++) begin
++          hold_writes(0, n, n - 1, 1'b0);
++          send_sync(vms[0].vmid, 1'b1, tag);
++          wait_sync_accepted(tag);
++          wait_cycles(20);
++          release_held_spaced(3 + 4 * n);
++          wait_sync(tag, 100);
++        end
++        if (uncontended_count != measured + 3) begin
++          fail($sformatf("%0d of 3 syncs with the bit set measured against the bound",
++                         uncontended_count - measured));
++        end
++        wait_cycles(400);
++        send_sync(vms[2].vmid, 1'b1, tag);
++        wait_sync(tag, 100);
++        $display("syncs with the bit set: worst %0d cycles from the last egress B, %0d with nothing outstanding",
++                 worst_uncontended, worst_idle);
++
++        // register writes during walks: direction, delay and leaf kind
++        toggles = '{1, 0, LEAF_OK, 1, 0, LEAF_NO_AF, 1, 100, LEAF_OK, 1, 100, LEAF_NO_AF, 1, 200, LEAF_OK,
++                    0, 0, LEAF_OK, 0, 250, LEAF_OK, 0, 500, LEAF_OK, 0, 750, LEAF_OK, 0, 1000, LEAF_OK};
++        for (int i = 0; i + 2 < toggles.size(); i += 3) begin
++          toggle_during_walk(toggles[i] != 0, toggles[i + 1], toggles[i + 2]);
++        end
++
++        // random traffic with the bit written behind it
++        clear_fault_record();
++        egr_b_shuffle = 1'b1;
++        ing_bready_pct = 85;
++        egr_wready_pct = 85;
++        rdm_arready_pct = 80;
++        mem_max = 30;
++        toggle_on = 1'b1;
++        fork
++          walk_cache_toggler();
++        join_none
++        for (int i = 0; i < 500; i++) begin
++          while (aw_queue.size() > 24 || writes_sent - writes_done > 120) begin
++            @(posedge clk_core);
++          end
++          send_write(random_write());
++          if (chance(3)) begin
++            vmx = rnd(4);
++            case (rnd(4))
++              0: queue_message(INV_OP_VMID, vms[vmx].vmid, 36'd0, 1'b0, tag);
++              1: queue_message(INV_OP_VMID_ADDR, vms[vmx].vmid,
++                               good_regions[rnd(good_regions.size())].base[47:12], 1'b0, tag);
++              default: send_sync(vms[vmx].vmid, 1'b0, tag);
++            endcase
++          end
++        end
++        quiesce(60000);
++        toggle_on = 1'b0;
++        while (!toggle_done) begin
++          @(posedge clk_core);
++        end
++        reg_expect(REG_FAULT_COUNT, 32'(faults_seen), '1);
++        if (first_fault_uid >= 0) begin
++          check_fault_record(first_fault_uid);
++        end
++        clear_fault_record();
++        egr_b_shuffle = 1'b0;
++        ing_bready_pct = 100;
++        egr_wready_pct = 100;
++        rdm_arready_pct = 100;
++        mem_max = 6;
++        walk_cache_off(1'b0);
++        $display("walk cache: %0d writes checked read by read", walks_checked);
 +      end
-+      for (int i = 0; i < 8; i++) begin
-+        add_walk(off, 0, block + 48'(i * 83 % 512) * 48'h1000, (off != 0 || i == 0) ? 3 : 0,
-+                 $sformatf("sequence with the bit at %0d, write %0d", off, i + 8));
-+      end
-+      for (int i = 0; i < 8; i++) begin
-+        add_walk(off, 0, gigabyte + 48'(i * 40973 % 262144) * 48'h1000, (off != 0 || i == 0) ? 2 : 0,
-+                 $sformatf("sequence with the bit at %0d, write %0d", off, i + 16));
-+      end
-+      run_walk_steps();
-+      walk_cache_window_check(24, "fixed sequence");
-+      reads[off] = descriptor_log.size() - first;
-+      if (context_reads != context_before) begin
-+        fail($sformatf("sequence with the bit at %0d: %0d context reads, but the context was cached", off,
-+                       context_reads - context_before));
-+      end
-+    end
-+    $display("FIGURE walk_reads_cache_on %0d", reads[0]);
-+    $display("FIGURE walk_reads_cache_off %0d", reads[1]);
-+    if (reads[0] != 16) begin
-+      fail($sformatf("sequence with the walk cache in use made %0d descriptor reads, expected 16", reads[0]));
-+    end
-+    if (reads[1] != 72) begin
-+      fail($sformatf("sequence with the walk cache off made %0d descriptor reads, expected 72", reads[1]));
-+    end
-+
-+    // Entries filled while the bit is set serve walks once it is clear. A
-+    // design that stopped fills would read all four levels again.
-+    region = unused_region(0, 21);
-+    add_walk(1, 0, new_page(0, region, LEAF_OK), 4, "first page of a region, bit set");
-+    add_walk(0, 0, new_page(0, region, LEAF_OK), 1, "second page of the region, bit cleared");
-+    run_walk_steps();
-+
-+    // Level-1 read answered SLVERR. A hit on the cached level-2 entry skips it
-+    // and translates, and a walk with the bit set reads it and faults.
-+    region = unused_region(0, 21);
-+    add_walk(0, 0, new_page(0, region, LEAF_OK), 4, "first page of a region, bit clear");
-+    run_walk_steps();
-+    error_beat = leaf_address(0, region, 1) >> 4;
-+    mem_error_skipped[error_beat] = 1'b1;
-+    add_walk(0, 0, new_page(0, region, LEAF_OK), 1, "level-1 read answering SLVERR, bit clear");
-+    run_walk_steps();
-+    mem_error_skipped.delete(error_beat);
-+    mem_error[error_beat] = 1'b1;
-+    add_walk(1, 0, new_page(0, region, LEAF_OK), 2, "level-1 read answering SLVERR, bit set");
-+    run_walk_steps();
-+    mem_error.delete(error_beat);
-+    add_walk(0, 0, new_page(0, region, LEAF_OK), -2, "page after the SLVERR, bit clear");
-+    run_walk_steps();
-+
-+    // every start level, then invalidations
-+    for (int v = 0; v < 4; v++) begin
-+      start_level_steps(v);
-+    end
-+    invalidation_steps();
-+    run_walk_steps();
-+
-+    // invalidation held behind a slow walk with the bit set
-+    walk_cache_off(1'b1);
-+    region = unused_region(0, 21);
-+    page = new_page(0, region, LEAF_OK);
-+    mem_min = 150;
-+    mem_max = 150;
-+    uid = new_write(16'(hot_sid[0]), {16'd0, page}, 0, 1);
-+    first = descriptor_log.size();
-+    send_write(uid);
-+    while (descriptor_log.size() == first) begin
-+      @(posedge clk_core);
-+    end
-+    invalidate_and_sync(INV_OP_VMID_ADDR, vms[0].vmid, page);
-+    mem_min = 2;
-+    mem_max = 6;
-+    quiesce(5000);
-+    add_walk(0, 0, new_page(0, region, LEAF_OK), 4, "page beside a walk that an invalidation followed");
-+    add_walk(0, 0, page, 1, "page walked before its address invalidation");
-+    run_walk_steps();
-+
-+    // syncs with the bit set keep their bound
-+    walk_cache_off(1'b1);
-+    warm_up();
-+    wait_cycles(300);
-+    measured = uncontended_count;
-+    for (int n = 1; n <= 3; n++) begin
-+      hold_writes(0, n, n - 1, 1'b0);
-+      send_sync(vms[0].vmid, 1'b1, tag);
-+      wait_sync_accepted(tag);
-+      wait_cycles(20);
-+      release_held_spaced(3 + 4 * n);
-+      wait_sync(tag, 100);
-+    end
-+    if (uncontended_count != measured + 3) begin
-+      fail($sformatf("%0d of 3 syncs with the bit set measured against the bound",
-+                     uncontended_count - measured));
-+    end
-+    wait_cycles(400);
-+    send_sync(vms[2].vmid, 1'b1, tag);
-+    wait_sync(tag, 100);
-+    $display("syncs with the bit set: worst %0d cycles from the last egress B, %0d with nothing outstanding",
-+             worst_uncontended, worst_idle);
-+
-+    // register writes during walks: direction, delay and leaf kind
-+    toggles = '{1, 0, LEAF_OK, 1, 0, LEAF_NO_AF, 1, 100, LEAF_OK, 1, 100, LEAF_NO_AF, 1, 200, LEAF_OK,
-+                0, 0, LEAF_OK, 0, 250, LEAF_OK, 0, 500, LEAF_OK, 0, 750, LEAF_OK, 0, 1000, LEAF_OK};
-+    for (int i = 0; i + 2 < toggles.size(); i += 3) begin
-+      toggle_during_walk(toggles[i] != 0, toggles[i + 1], toggles[i + 2]);
-+    end
-+
-+    // random traffic with the bit written behind it
-+    clear_fault_record();
-+    egr_b_shuffle = 1'b1;
-+    ing_bready_pct = 85;
-+    egr_wready_pct = 85;
-+    rdm_arready_pct = 80;
-+    mem_max = 30;
-+    toggle_on = 1'b1;
-+    fork
-+      walk_cache_toggler();
-+    join_none
-+    for (int i = 0; i < 500; i++) begin
-+      while (aw_queue.size() > 24 || writes_sent - writes_done > 120) begin
-+        @(posedge clk_core);
-+      end
-+      send_write(random_write());
-+      if (chance(3)) begin
-+        vmx = rnd(4);
-+        case (rnd(4))
-+          0: queue_message(INV_OP_VMID, vms[vmx].vmid, 36'd0, 1'b0, tag);
-+          1: queue_message(INV_OP_VMID_ADDR, vms[vmx].vmid,
-+                           good_regions[rnd(good_regions.size())].base[47:12], 1'b0, tag);
-+          default: send_sync(vms[vmx].vmid, 1'b0, tag);
-+        endcase
-+      end
-+    end
-+    quiesce(60000);
-+    toggle_on = 1'b0;
-+    while (!toggle_done) begin
-+      @(posedge clk_core);
-+    end
-+    reg_expect(REG_FAULT_COUNT, 32'(faults_seen), '1);
-+    if (first_fault_uid >= 0) begin
-+      check_fault_record(first_fault_uid);
-+    end
-+    clear_fault_record();
-+    egr_b_shuffle = 1'b0;
-+    ing_bready_pct = 100;
-+    egr_wready_pct = 100;
-+    rdm_arready_pct = 100;
-+    mem_max = 6;
-+    walk_cache_off(1'b0);
-+    $display("walk cache: %0d writes checked read by read", walks_checked);
++    join
 +  endtask
 +
 +  // Ring reset part way through a write of CTRL, with a read of CTRL presented
@@ -835,161 +842,166 @@
 +    probe_pair(-2, value[1], $sformatf("after a ring reset in a write of CTRL, bit read as %0d", value[1]));
 +  endtask
 +
++  // separate process, as for test_walk_cache
 +  task automatic test_walk_cache_reset();
-+    int status;
-+    logic [31:0] value;
-+    bit background_finished;
-+    ring_request_t phase_request;
-+    longint start;
-+    fork
-+      walk_step_server();
-+    join_none
-+    ring_noise_pct = 15;
-+    warm_up();
-+    clear_fault_record();
-+
-+    // core reset in back-pressured traffic with the bit set
-+    walk_cache_off(1'b1);
-+    probe_pair(-1, 1'b1, "bit set before a core reset");
-+    ing_bready_pct = 70;
-+    egr_wready_pct = 70;
-+    egr_b_max = 30;
-+    mem_max = 20;
-+    fork
-+      background_writes(400);
-+    join_none
-+    wait_cycles(1500);
-+    core_reset_case(40);
-+    quiesce(20000);
-+    reg_expect(REG_CTRL, CTRL_CACHE_ON, '1);
-+    probe_pair(4, 1'b0, "after a core reset in traffic with the bit set");
-+
-+    // core reset during a slow walk with the bit set
-+    walk_cache_off(1'b1);
-+    mem_min = 200;
-+    mem_max = 200;
-+    egr_b_hold = 1'b1;
-+    ing_bready_hold_low = 1'b1;
-+    for (int i = 0; i < 30; i++) begin
-+      send_write(hot_write(rnd(4), rnd(4), rnd(6)));
-+    end
-+    send_write(new_write(16'(hot_sid[0]), {16'd0, probe_page(LEAF_OK)}, 2, 1));
-+    start = cyc;
-+    while (read_queue.size() == 0 && cyc < start + 3000) begin
-+      @(posedge clk_core);
-+    end
-+    wait_cycles(50);
-+    core_reset_case(4);
-+    egr_b_hold = 1'b0;
-+    ing_bready_hold_low = 1'b0;
-+    mem_min = 2;
-+    mem_max = 20;
-+    quiesce(20000);
-+    reg_expect(REG_CTRL, CTRL_CACHE_ON, '1);
-+    probe_pair(4, 1'b0, "after a core reset during a walk with the bit set");
-+
-+    // Core reset at each phase of a write that sets the bit, which is set
-+    // already. CTRL reads 0 afterwards however the write was answered.
-+    for (int offset = 0; offset < 40; offset += 6) begin
-+      walk_cache_off(1'b1);
-+      phase_request.uid = ring_uid;
-+      phase_request.write = 1'b1;
-+      phase_request.addr = REG_CTRL;
-+      phase_request.wdata = CTRL_CACHE_OFF;
-+      ring_uid++;
-+      while (ring_lock) begin
-+        @(posedge clk_ring);
-+      end
-+      ring_lock = 1'b1;
-+      ring_send.push_back(phase_request);
-+      while (ring_send.size() > 0) begin
-+        @(posedge clk_core);
-+      end
-+      wait_cycles(offset);
-+      core_reset_start = cyc;
-+      core_reset_assert();
-+      wait_cycles(4);
-+      core_reset_release();
-+      while (!ring_status.exists(phase_request.uid)) begin
-+        @(posedge clk_ring);
-+      end
-+      if (ring_status[phase_request.uid] != STATUS_OK &&
-+          ring_status[phase_request.uid] != STATUS_UNAVAILABLE) begin
-+        fail($sformatf("CTRL write %0d cycles before a core reset answered status %0d", offset,
-+                       ring_status[phase_request.uid]));
-+      end
-+      ring_status.delete(phase_request.uid);
-+      ring_rdata.delete(phase_request.uid);
-+      ring_lock = 1'b0;
-+      wait_core_ready();
-+      reg_expect(REG_CTRL, 32'd0, '1);
-+      configure(1'b1);
-+    end
-+
-+    // a write of the bit just after a core reset is answered UNAVAILABLE and lost
-+    walk_cache_off(1'b1);
-+    core_reset_start = cyc;
-+    core_reset_assert();
-+    wait_cycles(4);
-+    core_reset_release();
-+    ring_access(1'b1, REG_CTRL, CTRL_CACHE_OFF, status, value);
-+    if (status != STATUS_UNAVAILABLE) begin
-+      fail($sformatf("CTRL write just after a core reset answered %0d, expected UNAVAILABLE", status));
-+    end
-+    wait_core_ready();
-+    reg_expect(REG_CTRL, 32'd0, '1);
-+    configure(1'b1);
-+    probe_pair(4, 1'b0, "after a core reset with a write of the bit lost");
-+
-+    // ring resets in traffic with the bit set
-+    walk_cache_off(1'b1);
-+    ing_bready_pct = 85;
-+    egr_wready_pct = 85;
-+    background_finished = 1'b0;
 +    fork
 +      begin
-+        background_writes(600);
-+        background_finished = 1'b1;
++        int status;
++        logic [31:0] value;
++        bit background_finished;
++        ring_request_t phase_request;
++        longint start;
++        fork
++          walk_step_server();
++        join_none
++        ring_noise_pct = 15;
++        warm_up();
++        clear_fault_record();
++
++        // core reset in back-pressured traffic with the bit set
++        walk_cache_off(1'b1);
++        probe_pair(-1, 1'b1, "bit set before a core reset");
++        ing_bready_pct = 70;
++        egr_wready_pct = 70;
++        egr_b_max = 30;
++        mem_max = 20;
++        fork
++          background_writes(400);
++        join_none
++        wait_cycles(1500);
++        core_reset_case(40);
++        quiesce(20000);
++        reg_expect(REG_CTRL, CTRL_CACHE_ON, '1);
++        probe_pair(4, 1'b0, "after a core reset in traffic with the bit set");
++
++        // core reset during a slow walk with the bit set
++        walk_cache_off(1'b1);
++        mem_min = 200;
++        mem_max = 200;
++        egr_b_hold = 1'b1;
++        ing_bready_hold_low = 1'b1;
++        for (int i = 0; i < 30; i++) begin
++          send_write(hot_write(rnd(4), rnd(4), rnd(6)));
++        end
++        send_write(new_write(16'(hot_sid[0]), {16'd0, probe_page(LEAF_OK)}, 2, 1));
++        start = cyc;
++        while (read_queue.size() == 0 && cyc < start + 3000) begin
++          @(posedge clk_core);
++        end
++        wait_cycles(50);
++        core_reset_case(4);
++        egr_b_hold = 1'b0;
++        ing_bready_hold_low = 1'b0;
++        mem_min = 2;
++        mem_max = 20;
++        quiesce(20000);
++        reg_expect(REG_CTRL, CTRL_CACHE_ON, '1);
++        probe_pair(4, 1'b0, "after a core reset during a walk with the bit set");
++
++        // Core reset at each phase of a write that sets the bit, which is set
++        // already. CTRL reads 0 afterwards however the write was answered.
++        for (int offset = 0; offset < 40; offset += 6) begin
++          walk_cache_off(1'b1);
++          phase_request.uid = ring_uid;
++          phase_request.write = 1'b1;
++          phase_request.addr = REG_CTRL;
++          phase_request.wdata = CTRL_CACHE_OFF;
++          ring_uid++;
++          while (ring_lock) begin
++            @(posedge clk_ring);
++          end
++          ring_lock = 1'b1;
++          ring_send.push_back(phase_request);
++          while (ring_send.size() > 0) begin
++            @(posedge clk_core);
++          end
++          wait_cycles(offset);
++          core_reset_start = cyc;
++          core_reset_assert();
++          wait_cycles(4);
++          core_reset_release();
++          while (!ring_status.exists(phase_request.uid)) begin
++            @(posedge clk_ring);
++          end
++          if (ring_status[phase_request.uid] != STATUS_OK &&
++              ring_status[phase_request.uid] != STATUS_UNAVAILABLE) begin
++            fail($sformatf("CTRL write %0d cycles before a core reset answered status %0d", offset,
++                           ring_status[phase_request.uid]));
++          end
++          ring_status.delete(phase_request.uid);
++          ring_rdata.delete(phase_request.uid);
++          ring_lock = 1'b0;
++          wait_core_ready();
++          reg_expect(REG_CTRL, 32'd0, '1);
++          configure(1'b1);
++        end
++
++        // a write of the bit just after a core reset is answered UNAVAILABLE and lost
++        walk_cache_off(1'b1);
++        core_reset_start = cyc;
++        core_reset_assert();
++        wait_cycles(4);
++        core_reset_release();
++        ring_access(1'b1, REG_CTRL, CTRL_CACHE_OFF, status, value);
++        if (status != STATUS_UNAVAILABLE) begin
++          fail($sformatf("CTRL write just after a core reset answered %0d, expected UNAVAILABLE", status));
++        end
++        wait_core_ready();
++        reg_expect(REG_CTRL, 32'd0, '1);
++        configure(1'b1);
++        probe_pair(4, 1'b0, "after a core reset with a write of the bit lost");
++
++        // ring resets in traffic with the bit set
++        walk_cache_off(1'b1);
++        ing_bready_pct = 85;
++        egr_wready_pct = 85;
++        background_finished = 1'b0;
++        fork
++          begin
++            background_writes(600);
++            background_finished = 1'b1;
++          end
++        join_none
++        for (int delay = 0; delay < 24; delay += 3) begin
++          ring_reset_case(delay, 4 + delay % 3, 1'b0);
++        end
++        for (int delay = 1; delay < 24; delay += 4) begin
++          ring_reset_case(delay, 4, 1'b1);
++        end
++        while (!background_finished) begin
++          @(posedge clk_core);
++        end
++        quiesce(40000);
++        reg_expect(REG_CTRL, CTRL_CACHE_OFF, '1);
++        probe_pair(-1, 1'b1, "after ring resets with the bit set");
++
++        // walks during a long ring reset keep the bit
++        @(negedge clk_ring);
++        rst_ring_n = 1'b0;
++        ring_link_reset = 1'b1;
++        probe_pair(-1, 1'b1, "during a ring reset with the bit set");
++        @(negedge clk_ring);
++        rst_ring_n = 1'b1;
++        ring_link_reset = 1'b0;
++        reg_expect(REG_CTRL, CTRL_CACHE_OFF, '1);
++
++        // ring reset at each phase of a write of CTRL
++        for (int delay = 0; delay < 24; delay += 2) begin
++          ring_reset_ctrl_case(delay, cfg_walk_cache_off ? CTRL_CACHE_ON : CTRL_CACHE_OFF);
++        end
++        walk_cache_off(1'b0);
++        ing_bready_pct = 100;
++        egr_wready_pct = 100;
++        $display("walk cache resets: %0d writes checked read by read, CTRL writes cut by a ring reset %0d kept and %0d lost",
++                 walks_checked, ctrl_writes_kept, ctrl_writes_lost);
 +      end
-+    join_none
-+    for (int delay = 0; delay < 24; delay += 3) begin
-+      ring_reset_case(delay, 4 + delay % 3, 1'b0);
-+    end
-+    for (int delay = 1; delay < 24; delay += 4) begin
-+      ring_reset_case(delay, 4, 1'b1);
-+    end
-+    while (!background_finished) begin
-+      @(posedge clk_core);
-+    end
-+    quiesce(40000);
-+    reg_expect(REG_CTRL, CTRL_CACHE_OFF, '1);
-+    probe_pair(-1, 1'b1, "after ring resets with the bit set");
-+
-+    // walks during a long ring reset keep the bit
-+    @(negedge clk_ring);
-+    rst_ring_n = 1'b0;
-+    ring_link_reset = 1'b1;
-+    probe_pair(-1, 1'b1, "during a ring reset with the bit set");
-+    @(negedge clk_ring);
-+    rst_ring_n = 1'b1;
-+    ring_link_reset = 1'b0;
-+    reg_expect(REG_CTRL, CTRL_CACHE_OFF, '1);
-+
-+    // ring reset at each phase of a write of CTRL
-+    for (int delay = 0; delay < 24; delay += 2) begin
-+      ring_reset_ctrl_case(delay, cfg_walk_cache_off ? CTRL_CACHE_ON : CTRL_CACHE_OFF);
-+    end
-+    walk_cache_off(1'b0);
-+    ing_bready_pct = 100;
-+    egr_wready_pct = 100;
-+    $display("walk cache resets: %0d writes checked read by read, CTRL writes cut by a ring reset %0d kept and %0d lost",
-+             walks_checked, ctrl_writes_kept, ctrl_writes_lost);
++    join
 +  endtask
 +
    // main sequence
  
    initial begin
-@@ -3510,6 +4438,8 @@
+@@ -3510,6 +4450,8 @@
        "core_reset": max_cycles = 80000;
        "ring_reset": max_cycles = 80000;
        "counts": max_cycles = 60000;
@@ -998,7 +1010,7 @@
        default: begin
          $display("ERROR unknown test %s", test_name);
          $display("BENCH FAIL");
-@@ -3543,6 +4473,8 @@
+@@ -3543,6 +4485,8 @@
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "counts": test_counts();
