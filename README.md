@@ -55,27 +55,30 @@ estimates.
 
 ## State
 
-Release 1.1 is commit 688abce (`doc/release-1.1.rst`). From a fresh clone of
-it with an empty build folder, `make signoff` and `signoff run
-signoff/smmu_write.toml --release` both gave SIGNOFF PASS and `make handoff`
-built the package (run 23, `runs/23_release.rst`). At e203c44, which adds
-the metal-only trial of run 24 after the release, `make signoff` from a fresh
-clone again gave SIGNOFF PASS with the project's own checks (run 25 in
-`runs/runs.csv`), on a routed DEF
-byte for byte that of the release. Release 1.0 is commit
-325e202 (`doc/release-1.0.rst`, run 16).
+Release 1.2 is the head of this repository (`doc/release-1.2.rst`). It adds
+`CTRL.WALK_CACHE_OFF`, which turns off the walker's use of the walk cache,
+as a change in metal only on the routed layout of release 1.1. The RTL,
+bench and model of release 1.1 stay as they are; the change is a set of
+patches in `eco/walk_cache_off/` that `make` applies to a copy, a script on
+the routed database (`make eco`) that rewires 13 spare cells and reroutes 24
+nets, and a sign-off configuration of its own
+(`signoff/smmu_write_eco1.toml`) with the same locked limits, a frozen check
+against release 1.1's routed DEF and goals of its own. From a fresh clone
+with an empty build folder, `make signoff` signed off both layouts and
+`signoff run signoff/smmu_write_eco1.toml --release` gave SIGNOFF PASS, and
+the hand-off package of release 1.2 was built and read back with its
+abstract equal to release 1.1's (run 27, `runs/27_release.rst`). The change
+and its run are in `runs/26_walk_cache_off_eco.rst`, and its review in
+`doc/design_review.rst` (W1 to W9).
 
-Release 1.1 changes no function. It adds 64 groups of spare cells for
-metal-only changes, makes the die 145.728 um wide with every pin on M4 or M5
-half a track pitch off the grid and M9 straps every 3.168 um so that the top
-can place the block in every orientation, clocks the SRAMs from the tree
-builder, and mends the findings on release 1.0. The findings and the review
-of the changed floorplan are in `doc/design_review.rst` (F1 to F6, P1 to
-P13), with the test or run that covers each. Sign-off passes in the
+Release 1.1 is commit 688abce (`doc/release-1.1.rst`, run 23), and release
+1.0 is commit 325e202 (`doc/release-1.0.rst`, run 16). Release 1.1 added the
+spare cells, the die of 145.728 um with pins and straps on grids that suit
+every orientation, and the SRAM clocks on the tree. Sign-off passes in the
 functional and scan-shift modes at the slow, typical and fast corners, with
-extracted parasitics and 5% OCV; the project's own checks pass, and the final
-routed netlist is proved equal to the RTL with scan held off.
-`signoff/pending` is empty.
+extracted parasitics and 5% OCV; the project's own checks pass on both
+layouts, and each routed netlist is proved equal to its RTL with scan held
+off. `signoff/pending` is empty.
 
 These are open or rest on assumptions:
 
@@ -89,11 +92,19 @@ These are open or rest on assumptions:
 - The die is 145.728 um wide for the track and strap grids (review finding
   P13), as the outline comment of the specification's limits now states. The
   die-area goal, which sign-off judges, is met.
-- No functional change has been made with the spares yet. The reach trial
-  wires every spare pin and moves nothing else (runs 20 and 21), and a
-  metal-only trial after the release handed one logic inverter over to a
-  spare and signed off with the base layers frozen (`make spare-eco`, run
-  24); a real fix brings a new netlist and a larger patch.
+- Release 1.2 uses 13 of the 768 spares. Its equivalence proof gives the
+  spare flop the RTL register's name in the checker's copy of the netlist,
+  since a register that never changes in random runs cannot be paired by
+  behaviour (`tools/README.rst`). Its read-back joins the only net that
+  carries "address not 0", whose driver lies 46.8 um from the spare group,
+  beyond the plan's spare reach; those paths keep 327 ps of setup (review
+  finding W2).
+- The mutant check draws 50 mutants, and its default draw took none from the
+  change's logic. A second draw (`--seed 3`) took two, a stuck level-1 hit
+  gate and a stuck register, and the bench caught both. A further draw
+  (`--seed 2`) with an earlier version of the change's bench caught 21 of 30
+  in the whole design, under the bar of 85%; its survivors are all in
+  release 1.1's logic, and no better test has been written for them yet.
 - Hold buffers rose to 4,452 with the spare groups, above the 2,000 to 4,000
   that the review's finding R21 expected; hold is met at every corner.
 - The read-back abuts copies only north edge to north edge: the west, east
@@ -108,11 +119,13 @@ These are open or rest on assumptions:
 - Logic cells are 2.7% above the aim of 50,000; the rise of run 10 is a
   remapping by synthesis, not logic (`runs/10_cell_count.rst`).
 
-The RTL is frozen at commit ebde19d. After the freeze an RTL change needs a
+The RTL is frozen at commit ebde19d; release 1.2 changes it only through
+its patch in `eco/walk_cache_off/`. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test.
 
-The project's own checks, run by `make signoff` after the sign-off command,
-cover what the command does not measure: a scan shift through all 17 chains,
+The project's own checks, run by `make signoff` after the sign-off command
+on release 1.1's layout and again on release 1.2's, cover what the command
+does not measure: a scan shift through all 17 chains,
 a four-state run in which no control output is unknown after reset, the SLVT
 share, the floorplan and scan targets of the placed design, the banned cells
 in every stage's netlist and in the GDS, the port registers' clock arrival at
@@ -131,7 +144,8 @@ to fail on a bad input, run in `make test`.
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | the restricted-library script, floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off stages |
 | `checks/` | the project's own checks: banned cells, floorplan, four-state, SLVT share, scan shift |
-| `signoff/` | the sign-off configuration, the locked limits, the bump feed points and the list of open items (`pending`) |
+| `signoff/` | the sign-off configurations of release 1.1's layout and of the release 1.2 change, their shared settings, the locked limits, the bump feed points and the list of open items (`pending`) |
+| `eco/` | release 1.2's patches to the model, RTL and bench, its design file and the script that plans the change in metal |
 | `runs/` | the table of layout runs, a record of each run that decided something, and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools, with their versions |
 | `tests/` | tests of the project's own checks, with their inputs in `tests/cases/` |
@@ -142,18 +156,27 @@ The test command, which CI runs on a clean clone through `.ci/run`, is
 
     make ci
 
-It runs the project's tests, the sign-off command's bench, coverage and mutant
-checks, the flow through placement with the floorplan, banned-cell and
-equivalence checks, and the early sign-off of the placed design.
+It runs the project's tests and the model's tests on the patched copy, the
+sign-off command's bench, coverage and mutant checks, the bench of release
+1.2 on its patched RTL (`signoff/smmu_write_eco1.toml`, lock, design and
+bench), the flow through placement with the floorplan, banned-cell and
+equivalence checks, and the early sign-off of the placed design. It took 18
+minutes on a clean clone, beside a sign-off run (run 27), within the aim of
+20.
 
-`make signoff` rebuilds every result from a clean checkout to GDS, builds the
-hand-off package in `build/handoff/` (RTL, constraints of both modes with
+`make signoff` rebuilds every result from a clean checkout to GDS, applies
+release 1.2's change to release 1.1's layout (`make eco`), signs off both
+layouts with the project's checks on each, builds the hand-off package of
+release 1.2 in `build/handoff/` (RTL, constraints of both modes with
 plain port budgets, the restricted-library script, netlist, abstract LEF,
 GDS, Liberty at SS, TT and FF, SPEF, scan chains, integration notes and a
 manifest; `make handoff` builds it alone and `make handoff-check` reads it
 back), runs the sign-off command and the project's own checks, and reports the
 insertion delay and skew of the clock trees at every register and SRAM.
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
+eco-slack` gives the slack and wire of every net the change rerouted, before
+and after, and `make equiv-eco` proves the change's netlist equal to its
+patched RTL. `make
 model` runs the protocol models and `make ack-order-proof` the acknowledge
 proof outside CI, `make spare-reach` and `make spare-eco` the two trials of
 a metal-only change with the spares on the routed layout, and `make
