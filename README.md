@@ -160,9 +160,9 @@ It runs the project's tests and the model's tests on the patched copy, the
 sign-off command's bench, coverage and mutant checks, the bench of release
 1.2 on its patched RTL (`signoff/smmu_write_eco1.toml`, lock, design and
 bench), the flow through placement with the floorplan, banned-cell and
-equivalence checks, and the early sign-off of the placed design. It took 18
-minutes on a clean clone, beside a sign-off run (run 27), within the aim of
-20.
+equivalence checks, and the early sign-off of the placed design. On a clean
+clone of 7a36d42 it took 10.5 minutes, beside a sign-off run (run 27),
+within the aim of 20.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, applies
 release 1.2's change to release 1.1's layout (`make eco`), signs off both
