@@ -27,10 +27,11 @@ What was signed off
 
 Run 27 took a fresh clone with an empty build folder and ran ``make signoff
 SIGNOFF_FLAGS=--record``, which rebuilt release 1.1's layout, applied the
-change, and ran sign-off on both configurations with the project's checks on
-both layouts. It then ran ``signoff run signoff/smmu_write_eco1.toml
---release`` and built and read back the hand-off package
-(``runs/27_release.rst``). Every sign-off run gave SIGNOFF PASS, in the
+change, ran sign-off on both configurations with the project's checks on
+both layouts, and built the hand-off package (``runs/27_release.rst``). The
+release run, ``signoff run signoff/smmu_write_eco1.toml --release``, was
+started in the same clone afterwards and its verdict is recorded in run 27
+once it is in. Both sign-off runs of ``make signoff`` gave SIGNOFF PASS, in the
 functional and scan-shift modes at SS, TT and FF with extracted parasitics
 and 5% OCV. The goals of the change held: cells added, removed, resized and
 moved 0, nets rerouted 24, and the bench's 16 and 72 reads of the fixed

@@ -55,7 +55,8 @@ estimates.
 
 ## State
 
-Release 1.2 is the head of this repository (`doc/release-1.2.rst`). It adds
+Release 1.2 is being released from the head of this repository
+(`doc/release-1.2.rst`). It adds
 `CTRL.WALK_CACHE_OFF`, which turns off the walker's use of the walk cache,
 as a change in metal only on the routed layout of release 1.1. The RTL,
 bench and model of release 1.1 stay as they are; the change is a set of
@@ -64,10 +65,13 @@ the routed database (`make eco`) that rewires 13 spare cells and reroutes 24
 nets, and a sign-off configuration of its own
 (`signoff/smmu_write_eco1.toml`) with the same locked limits, a frozen check
 against release 1.1's routed DEF and goals of its own. From a fresh clone
-with an empty build folder, `make signoff` signed off both layouts and
-`signoff run signoff/smmu_write_eco1.toml --release` gave SIGNOFF PASS, and
-the hand-off package of release 1.2 was built and read back with its
-abstract equal to release 1.1's (run 27, `runs/27_release.rst`). The change
+with an empty build folder (e29bb7f), `make signoff` gave SIGNOFF PASS for
+both configurations, with the project's checks and both equivalence proofs
+passing, and built the hand-off package of release 1.2 with its abstract
+equal to release 1.1's (run 27, `runs/27_release.rst`). The release run
+`signoff run signoff/smmu_write_eco1.toml --release` was started in that
+clone after the record was committed, and its verdict is not yet recorded
+here; until it is, release 1.2 is not declared. The change
 and its run are in `runs/26_walk_cache_off_eco.rst`, and its review in
 `doc/design_review.rst` (W1 to W9).
 
