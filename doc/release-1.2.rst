@@ -30,8 +30,7 @@ SIGNOFF_FLAGS=--record``, which rebuilt release 1.1's layout, applied the
 change, ran sign-off on both configurations with the project's checks on
 both layouts, and built the hand-off package (``runs/27_release.rst``). The
 release run, ``signoff run signoff/smmu_write_eco1.toml --release``, was
-started in the same clone afterwards and its verdict is recorded in run 27
-once it is in. Both sign-off runs of ``make signoff`` gave SIGNOFF PASS, in the
+run in the same clone afterwards, on a3531ba, and gave SIGNOFF PASS. Both sign-off runs of ``make signoff`` gave SIGNOFF PASS, in the
 functional and scan-shift modes at SS, TT and FF with extracted parasitics
 and 5% OCV. The goals of the change held: cells added, removed, resized and
 moved 0, nets rerouted 24, and the bench's 16 and 72 reads of the fixed

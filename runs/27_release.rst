@@ -68,9 +68,9 @@ clone of 7a36d42 in 10.5 minutes.
 Not run or open
 ---------------
 
-* ``signoff run signoff/smmu_write_eco1.toml --release`` was started in the
-  same clone after pulling a3531ba, at 11:42 UTC. Its result was not in when
-  this record was written.
+* ``signoff run signoff/smmu_write_eco1.toml --release`` ran in the same
+  clone after pulling a3531ba (11:42 to 12:05 UTC, 29 checks, the record
+  check 20 of 20): SIGNOFF PASS. It judged the final bench patch in full.
 * ``make handoff-check`` was not run in this clone; it passed on the same
   package in run 26.
 * The mutant check's default draw took no mutant from the change's logic

@@ -55,7 +55,7 @@ estimates.
 
 ## State
 
-Release 1.2 is being released from the head of this repository
+Release 1.2 is commit a3531ba with the documents that follow it
 (`doc/release-1.2.rst`). It adds
 `CTRL.WALK_CACHE_OFF`, which turns off the walker's use of the walk cache,
 as a change in metal only on the routed layout of release 1.1. The RTL,
@@ -69,9 +69,8 @@ with an empty build folder (e29bb7f), `make signoff` gave SIGNOFF PASS for
 both configurations, with the project's checks and both equivalence proofs
 passing, and built the hand-off package of release 1.2 with its abstract
 equal to release 1.1's (run 27, `runs/27_release.rst`). The release run
-`signoff run signoff/smmu_write_eco1.toml --release` was started in that
-clone after the record was committed, and its verdict is not yet recorded
-here; until it is, release 1.2 is not declared. The change
+`signoff run signoff/smmu_write_eco1.toml --release`, in that clone after
+the record was committed (a3531ba), gave SIGNOFF PASS. The change
 and its run are in `runs/26_walk_cache_off_eco.rst`, and its review in
 `doc/design_review.rst` (W1 to W9).
 
