@@ -30,7 +30,7 @@ define eqcheck_job
 		-e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,\]|]|" \
 		-e "s|@HINTS@|$(if $(3),'inputs/hints')|" tools/eqcheck_job.yaml > $(EQ_ROOT)/$(1)/job.yaml
 	cd $(EQ_ROOT)/$(1) && eqcheck --config job.yaml > run.log 2>&1; \
-		status=$$?; tail -5 run.log; echo "eqcheck $(1): exit $$status"; exit $$status
+		status=$$?; echo $$status > exit_status; tail -5 run.log; echo "eqcheck $(1): exit $$status"; exit $$status
 endef
 
 .PHONY: equiv-synth equiv-place equiv-final
@@ -63,3 +63,28 @@ equiv-final: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 
 equiv-eco: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS)
 	$(call eqcheck_job,eco,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_REGISTERS),$(ECO_SYNTH_DIR)/registers.tsv)
+
+# The same step with a crossed map must not pass: the spare flop carries
+# CTRL.ENABLE's register name and that register's flop the new bit's. It
+# ends not equivalent (exit 1), or with no answer (exit 2) where the
+# checker's runs saw the paired registers differ but no port showed it
+# within its budget, as in run 28. A crash or a refused input counts as a
+# failure of this test, not of the map.
+EQ_CROSSED_MAP := tests/cases/equiv/crossed_register_map.txt
+
+.PHONY: equiv-eco-crossed equiv-eco-crossed-run
+
+equiv-eco-crossed-run: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call eqcheck_job,eco_crossed,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(EQ_CROSSED_MAP),$(ECO_SYNTH_DIR)/registers.tsv)
+
+equiv-eco-crossed:
+	rm -f $(EQ_ROOT)/eco_crossed/exit_status
+	-$(MAKE) --no-print-directory equiv-eco-crossed-run EQ_CROSSED_MAP=$(EQ_CROSSED_MAP)
+	@log=$(EQ_ROOT)/eco_crossed/run.log; status=$$(cat $(EQ_ROOT)/eco_crossed/exit_status 2>/dev/null); \
+	if [ "$$status" = 1 ] && grep -q "Verdict: NOT" $$log; then \
+		echo "equiv-eco-crossed: the crossed map is found not equivalent"; \
+	elif [ "$$status" = 2 ] && grep -q "Verdict: INCONCLUSIVE" $$log && grep -q "runs made paired registers differ" $$log; then \
+		echo "equiv-eco-crossed: the crossed map is not proved, its paired registers differ"; \
+	else \
+		echo "equiv-eco-crossed: FAIL, the crossed map ended with exit '$$status'"; exit 1; \
+	fi
