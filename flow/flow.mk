@@ -387,7 +387,8 @@ signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) $(ECO_GD
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
 	$(MAKE) -k --no-print-directory checks-eco check-banned-eco check-floorplan-eco || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
-	$(MAKE) --no-print-directory equiv-eco || status=1; exit $$status
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	$(MAKE) --no-print-directory equiv-eco-crossed || status=1; exit $$status
 
 # Metal-only change on the routed layout (see eco/eco.mk)
 $(PNR_DIR)/$(ECO_LAYOUT).sha: $(ECO_EDITS) $(PNR_DIR)/final.sha FORCE
