@@ -427,7 +427,7 @@ class SmmuModel:
                 else:
                     self.ecc_corrected = min(self.ecc_corrected + 1, COUNT_MAX)
             write.sent = True
-            self.egress.append(EgressWrite(id, write.pa, len, size, burst, cache, prot, write.beats))
+            self.egress.append(EgressWrite(id, write.pa, write.len, size, burst, cache, prot, write.beats))
         return write
 
     def message(self, op, vmid=0, addr=0, tag=0):

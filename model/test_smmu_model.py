@@ -186,6 +186,16 @@ class ModelTest(unittest.TestCase):
         self.model.egress_b(1)
         self.assertEqual(self.model.ingress_b(), [(1, RESP_OKAY)])
 
+    def test_egress_carries_the_write(self):
+        tables = self.stream(10, vmid=17, slot=10, start_level=2)
+        tables.map(0x5000, 0x7000)
+        beats = [(number, (1 << 64) - 1) for number in range(4)]
+        self.model.write(10, 3, 0x5040, beats, size=5, burst=2, cache=3, prot=1)
+        [egress] = self.model.take_egress()
+        self.assertEqual((egress.id, egress.addr, egress.len, egress.size, egress.burst,
+                          egress.cache, egress.prot), (3, 0x7040, 3, 5, 2, 3, 1))
+        self.assertEqual(egress.beats, beats)
+
     def test_registers(self):
         self.assertEqual(self.model.read_register(REG_ID)[1], 0x534D5701)
         self.assertEqual(self.model.read_register(REG_STRTAB_BASE_HI)[1], STRTAB >> 32)

@@ -1,6 +1,6 @@
 diff -ru a/model/smmu_model.py b/model/smmu_model.py
---- a/model/smmu_model.py	2026-12-23 07:39:37.568159774 +0000
-+++ b/model/smmu_model.py	2026-12-23 07:39:37.574594801 +0000
+--- a/model/smmu_model.py	2026-12-23 12:56:29.962262793 +0000
++++ b/model/smmu_model.py	2026-12-23 12:56:29.965676454 +0000
 @@ -46,6 +46,7 @@
  PA_MASK = (1 << 48) - 1
  COUNT_MAX = (1 << 32) - 1
@@ -135,8 +135,8 @@ diff -ru a/model/smmu_model.py b/model/smmu_model.py
              for way in range(2):
                  entry = self.tlb[index][way]
 diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
---- a/model/test_smmu_model.py	2026-12-23 07:39:37.568224426 +0000
-+++ b/model/test_smmu_model.py	2026-12-23 07:39:49.928677239 +0000
+--- a/model/test_smmu_model.py	2026-12-23 12:56:29.962361398 +0000
++++ b/model/test_smmu_model.py	2026-12-23 12:56:29.965770431 +0000
 @@ -8,18 +8,26 @@
      INV_OP_VMID, INV_OP_VMID_ADDR, REG_CTRL, REG_CTX_INV, REG_ECC_CORRECTED, REG_ECC_INJECT,
      REG_ECC_UNCORRECTED, REG_FAULT_ADDR_LO, REG_FAULT_COUNT, REG_FAULT_STATUS, REG_ID,
@@ -177,9 +177,9 @@ diff -ru a/model/test_smmu_model.py b/model/test_smmu_model.py
  
      def test_faults(self):
          tables = self.stream(2, vmid=7, slot=2, start_level=1)
-@@ -186,6 +195,91 @@
-         self.model.egress_b(1)
-         self.assertEqual(self.model.ingress_b(), [(1, RESP_OKAY)])
+@@ -196,6 +205,91 @@
+                           egress.cache, egress.prot), (3, 0x7040, 3, 5, 2, 3, 1))
+         self.assertEqual(egress.beats, beats)
  
 +    def walk_cache_stream(self):
 +        """Stream 10 at start level 0, its context cached, its TLB entries and the walk
