@@ -656,6 +656,14 @@ except as reads saved on the read master, and these statements hold:
   miss on another page of the same 2 MB region makes one read (the level-3
   descriptor), provided no other walk, invalidation or change of a slot's
   VMID came in between.
+* A walk that ends in a fault, external faults included, writes nothing to
+  the walk cache, so the walk cache holds after it exactly what it held
+  before. Such a walk is not another walk in the statement above. For
+  example, after a walk that ended at level 3, a walk to another page of the
+  same 2 MB region that faults at level 3, and then a miss on a third page of
+  that region, the third write makes one read. And after a walk that faults
+  at level 3 with no entry of its region cached, a walk to another page of
+  that region reads every level again.
 * Changes to ``STRTAB_BASE`` or ``STRTAB_SIZE`` leave cached contexts in place,
   so software invalidates the streams concerned with ``CTX_INV``.
 
@@ -673,6 +681,13 @@ responses or their order. While the bit is 0 the block behaves as in release
 1.1. A write that faults before its walk (stream disabled, stream out of
 range, address size of the IPA) makes no descriptor read with the bit either
 way.
+
+A walk that ends in a fault writes nothing to the walk cache at either value
+of the bit, as in the statement above. With the bit at 1 it reads one
+descriptor for every level down to the one that faulted. Entries filled
+before the bit was set are therefore hit again from the first walk after the
+bit is cleared, whatever faulted walks came in between. Walks that translate
+while the bit is 1 fill the cache as usual and can replace them.
 
 Translations and faults are the same with the bit at 1 as at 0 as long as
 software keeps to the caching rules, that is, invalidates after changing a
