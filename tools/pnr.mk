@@ -61,3 +61,7 @@ define pnr_run_with
 	$(PNR_ENV) $(2) taskset -c $(PNR_CPUS) $(PNR) -exit flow/$(1).tcl > $(if $(3),$(3),$(PNR_DIR)/$(1).log) 2>&1 \
 		|| { tail -20 $(if $(3),$(3),$(PNR_DIR)/$(1).log); exit 1; }
 endef
+
+# Hold repair that keeps nothing in hand at ends meeting its margin, for the
+# hold trials of flow/area.mk
+PNR_HOLD_NO_RESERVE := -hold_missed_only
