@@ -59,6 +59,8 @@ test: lib
 include eco/eco.mk
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/area.mk
+-include flow/power.mk
 -include model/model.mk
 -include tb/bench.mk
 -include checks/checks.mk
