@@ -664,6 +664,8 @@ except as reads saved on the read master, and these statements hold:
   that region, the third write makes one read. And after a walk that faults
   at level 3 with no entry of its region cached, a walk to another page of
   that region reads every level again.
+* A walk that finds no entry of its 2 MB region or 1 GB block in the walk
+  cache reads one descriptor for every level from the context's start level.
 * Changes to ``STRTAB_BASE`` or ``STRTAB_SIZE`` leave cached contexts in place,
   so software invalidates the streams concerned with ``CTX_INV``.
 
@@ -679,15 +681,17 @@ the cache stays coherent and is used again from the first walk after the bit
 is cleared. The TLB and the context cache are not affected, and neither are
 responses or their order. While the bit is 0 the block behaves as in release
 1.1. A write that faults before its walk (stream disabled, stream out of
-range, address size of the IPA) makes no descriptor read with the bit either
-way.
+range, or address size, ``ing_awaddr[63:48]`` not 0 included) makes no
+descriptor read with the bit either way.
 
 A walk that ends in a fault writes nothing to the walk cache at either value
 of the bit, as in the statement above. With the bit at 1 it reads one
 descriptor for every level down to the one that faulted. Entries filled
 before the bit was set are therefore hit again from the first walk after the
-bit is cleared, whatever faulted walks came in between. Walks that translate
-while the bit is 1 fill the cache as usual and can replace them.
+bit is cleared, whatever faulted walks came in between, provided that no
+walk that translates, invalidation, change of a slot's VMID or core reset
+came in between either. Walks that translate while the bit is 1 fill the
+cache as usual and can replace those entries.
 
 Translations and faults are the same with the bit at 1 as at 0 as long as
 software keeps to the caching rules, that is, invalidates after changing a

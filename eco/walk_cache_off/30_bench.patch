@@ -73,7 +73,7 @@
      reg_expect(REG_ECC_CORRECTED, 32'd0, '1);
      configure(1'b1);
      clear_fault_record();
-@@ -3485,6 +3504,927 @@
+@@ -3485,6 +3504,1098 @@
               ring_responses);
    endtask
  
@@ -165,37 +165,45 @@
 +    return page;
 +  endfunction
 +
-+  // One write of the VM's stream, sent alone, and its descriptor reads. A count
-+  // of -1 stands for the full walk in the bench tables, and -2 for one read or
-+  // the full walk while the bit is clear. A full walk is also checked beat by
-+  // beat, and with the bit set every walk must be full.
-+  task automatic walk_expect(input int vmx, input logic [47:0] ipa, input int reads, input string what);
++  // One write sent alone, and its descriptor reads. A count of -1 stands for
++  // the full walk in the bench tables, and -2 for one read or the full walk
++  // while the bit is clear. A full walk is also checked beat by beat, and with
++  // the bit set every walk must be full. A fault of -1 is taken from the bench
++  // tables, and a context read count of -1 is not checked.
++  task automatic walk_expect(input logic [15:0] sid, input logic [63:0] addr, input int reads, input int fault,
++                             input int contexts, input string what);
 +    int uid;
 +    int first;
++    int context_first;
 +    int seen;
 +    int expected;
 +    bit either;
 +    outcome_t o;
-+    uid = new_write(16'(hot_sid[vmx]), {16'd0, ipa} + 64'(rnd(60) * 64), rnd(4), rnd(8));
++    uid = new_write(sid, addr + 64'(rnd(60) * 64), rnd(4), rnd(8));
 +    o = translate(wr[uid].sid, wr[uid].addr);
 +    full_walk(wr[uid].sid, wr[uid].addr);
 +    either = reads == -2 && !cfg_walk_cache_off;
 +    expected = (reads < 0) ? walk_path.size() : reads;
 +    first = descriptor_log.size();
-+    if (o.fault != 0) begin
-+      expect_fault(uid, o.fault);
++    context_first = context_reads;
++    if (fault > 0 || o.fault != 0) begin
++      expect_fault(uid, (fault < 0) ? o.fault : fault);
 +    end else begin
 +      send_write(uid);
 +      wait_ingress_b(uid, 5000);
 +    end
 +    seen = descriptor_log.size() - first;
 +    walks_checked++;
++    if (contexts >= 0 && context_reads - context_first != contexts) begin
++      fail($sformatf("%s: %0d context reads, expected %0d (bit %0d, sid %h)", what, context_reads - context_first,
++                     contexts, cfg_walk_cache_off, sid));
++    end
 +    if (either && seen == 1) begin
 +      return;
 +    end
 +    if (seen != expected) begin
-+      fail($sformatf("%s: %0d descriptor reads, expected %0d (bit %0d, ipa %h, full walk %0d)", what, seen,
-+                     expected, cfg_walk_cache_off, ipa, walk_path.size()));
++      fail($sformatf("%s: %0d descriptor reads, expected %0d (bit %0d, address %h, full walk %0d)", what, seen,
++                     expected, cfg_walk_cache_off, addr, walk_path.size()));
 +      return;
 +    end
 +    if (expected == walk_path.size()) begin
@@ -224,9 +232,13 @@
 +    int          action;
 +    int          off;
 +    int          vmx;
++    int          sid;
++    logic [15:0] addr_high;
 +    logic [47:0] ipa;
 +    logic [47:0] page;
 +    int          reads;
++    int          fault;
++    int          contexts;
 +    logic [1:0]  op;
 +    string       what;
 +  } walk_step_t;
@@ -234,15 +246,21 @@
 +  walk_step_t walk_steps [$];
 +  bit         walk_step_busy = 1'b0;
 +
++  // A sid of -1 takes the VM's own stream.
 +  function automatic void add_walk(input int off, input int vmx, input logic [47:0] ipa, input int reads,
-+                                   input string what);
++                                   input string what, input int fault = -1, input int sid = -1,
++                                   input logic [15:0] addr_high = '0, input int contexts = -1);
 +    walk_step_t s;
 +    s.action = STEP_WALK;
 +    s.off = off;
 +    s.vmx = vmx;
++    s.sid = sid;
++    s.addr_high = addr_high;
 +    s.ipa = ipa;
 +    s.page = '0;
 +    s.reads = reads;
++    s.fault = fault;
++    s.contexts = contexts;
 +    s.op = '0;
 +    s.what = what;
 +    walk_steps.push_back(s);
@@ -253,9 +271,13 @@
 +    s.action = STEP_INVALIDATE;
 +    s.off = KEEP_BIT;
 +    s.vmx = vmx;
++    s.sid = -1;
++    s.addr_high = '0;
 +    s.ipa = ipa;
 +    s.page = '0;
 +    s.reads = 0;
++    s.fault = -1;
++    s.contexts = -1;
 +    s.op = op;
 +    s.what = "";
 +    walk_steps.push_back(s);
@@ -268,9 +290,13 @@
 +    s.action = STEP_MOVE_TABLE;
 +    s.off = KEEP_BIT;
 +    s.vmx = vmx;
++    s.sid = -1;
++    s.addr_high = '0;
 +    s.ipa = region;
 +    s.page = page;
 +    s.reads = 0;
++    s.fault = -1;
++    s.contexts = -1;
 +    s.op = '0;
 +    s.what = "";
 +    walk_steps.push_back(s);
@@ -294,7 +320,8 @@
 +          if (s.off != KEEP_BIT && s.off != int'(cfg_walk_cache_off)) begin
 +            walk_cache_off(s.off != 0);
 +          end
-+          walk_expect(s.vmx, s.ipa, s.reads, s.what);
++          walk_expect((s.sid < 0) ? 16'(hot_sid[s.vmx]) : 16'(s.sid), {s.addr_high, s.ipa}, s.reads, s.fault,
++                      s.contexts, s.what);
 +        end
 +      endcase
 +      walk_step_busy = 1'b0;
@@ -501,6 +528,147 @@
 +    end
 +  endfunction
 +
++  // Walks that end in a fault, and writes that fault ahead of the walk, on VM 0
++  // (SL 0), whose full walk to a page is four reads. The steps queued so far
++  // run before the next page of a region is picked, because new_page may pick
++  // a page whose level-3 descriptor was just written invalid.
++  task automatic faulted_walk_cases();
++    logic [47:0] region;
++    logic [47:0] other;
++    logic [47:0] page;
++    logic [47:0] block;
++    logic [47:0] gigabyte;
++    logic [47:0] ipa;
++    logic [63:0] descriptor;
++    logic [43:0] beats [$];
++    logic [43:0] error_beat;
++    int sid_beyond;
++    string bit_name;
++
++    // The first stream beyond the table gets a valid context in memory, so that
++    // only the range check stops its writes.
++    sid_beyond = 1 << strtab_size;
++    set_context(sid_beyond, 1'b1, 0);
++
++    for (int off = 0; off < 2; off++) begin
++      bit_name = (off != 0) ? "bit set" : "bit clear";
++
++      // level-3 faults between pages of one region
++      region = unused_region(0, 21);
++      add_walk(off, 0, new_page(0, region, LEAF_OK), 4, {"first page of a region, ", bit_name});
++      add_walk(off, 0, new_page(0, region, LEAF_INVALID), (off != 0) ? 4 : 1,
++               {"invalid level-3 descriptor beside a walked page, ", bit_name}, FAULT_TRANSLATION);
++      run_walk_steps();
++      page = new_page(0, region, LEAF_OK);
++      mem_error[leaf_address(0, page, 3) >> 4] = 1'b1;
++      add_walk(off, 0, page, (off != 0) ? 4 : 1, {"level-3 read answered SLVERR beside a walked page, ", bit_name},
++               FAULT_EXTERNAL);
++
++      // A level-3 fault in another region whose level-2 entry takes the same
++      // walk-cache row (IPA[28:21]). Written to the cache, it would evict the
++      // first region's entry.
++      other = unused_region(0, 21);
++      while (other[28:21] != region[28:21]) begin
++        other = unused_region(0, 21);
++      end
++      add_walk(off, 0, new_page(0, other, LEAF_INVALID), 4,
++               {"level-3 fault in a region of the same walk-cache row, ", bit_name}, FAULT_TRANSLATION);
++      run_walk_steps();
++      add_walk(off, 0, new_page(0, region, LEAF_OK), (off != 0) ? 4 : 1,
++               {"third page of the region after faulted walks, ", bit_name});
++
++      // Faults ahead of the walk, to a page that nothing has walked. VM 0's
++      // context is cached by the walks above, so the address-size write makes
++      // no read at all.
++      page = new_page(0, unused_region(0, 21), LEAF_OK);
++      add_walk(off, 0, page, 0, {"stream beyond the table, ", bit_name}, FAULT_STREAM_RANGE, sid_beyond, '0, 0);
++      add_walk(off, 0, page, 0, {"address bits 63:48 not 0, ", bit_name}, FAULT_ADDRESS_SIZE, -1,
++               (off != 0) ? 16'h8000 : 16'h0001, 0);
++      add_walk(off, 0, page, 4, {"page after the faults ahead of the walk, ", bit_name}, 0, -1, '0, 0);
++
++      // level-3 faults with nothing of their region cached
++      region = unused_region(0, 21);
++      add_walk(off, 0, new_page(0, region, LEAF_INVALID), 4,
++               {"invalid level-3 descriptor in a new region, ", bit_name}, FAULT_TRANSLATION);
++      run_walk_steps();
++      add_walk(off, 0, new_page(0, region, LEAF_OK), 4, {"page after a level-3 fault in a new region, ", bit_name});
++      region = unused_region(0, 21);
++      page = new_page(0, region, LEAF_OK);
++      mem_error[leaf_address(0, page, 3) >> 4] = 1'b1;
++      add_walk(off, 0, page, 4, {"level-3 read answered SLVERR in a new region, ", bit_name}, FAULT_EXTERNAL);
++      add_walk(off, 0, new_page(0, region, LEAF_OK), 4,
++               {"page after an external fault in a new region, ", bit_name});
++      run_walk_steps();
++    end
++
++    // Entries filled with the bit clear. The three take different walk-cache
++    // rows, and their descriptors sit in different beats.
++    region = unused_region(0, 21);
++    add_walk(0, 0, new_page(0, region, LEAF_OK), 4, "table walked before the bit is set");
++    block = unused_region(0, 21);
++    while (block[28:21] == region[28:21] || block[47:30] == region[47:30]) begin
++      block = unused_region(0, 21);
++    end
++    map(0, block, 2, random_pa(21), LEAF_OK);
++    add_walk(0, 0, block + 48'h3000, 3, "2 MB block walked before the bit is set");
++    gigabyte = unused_region(0, 30);
++    while (gigabyte[37:30] == region[28:21] || gigabyte[37:30] == block[28:21] ||
++           gigabyte[47:31] == region[47:31] || gigabyte[47:31] == block[47:31]) begin
++      gigabyte = unused_region(0, 30);
++    end
++    map(0, gigabyte, 1, random_pa(30), LEAF_OK);
++    add_walk(0, 0, gigabyte + 48'h0123_4000, 2, "1 GB block walked before the bit is set");
++
++    // faulted walks with the bit set, one read a level down to the fault
++    add_walk(1, 0, new_page(0, region, LEAF_INVALID), 4, "invalid level-3 descriptor under a cached table, bit set",
++             FAULT_TRANSLATION);
++    run_walk_steps();
++    page = new_page(0, region, LEAF_OK);
++    mem_error[leaf_address(0, page, 3) >> 4] = 1'b1;
++    add_walk(1, 0, page, 4, "level-3 read answered SLVERR under a cached table, bit set", FAULT_EXTERNAL);
++    ipa = unused_region(0, 21);
++    void'(leaf_address(0, ipa, 2));
++    add_walk(1, 0, ipa + 48'h5000, 3, "invalid level-2 descriptor, bit set", FAULT_TRANSLATION);
++    ipa = unused_region(0, 30);
++    void'(leaf_address(0, ipa, 1));
++    add_walk(1, 0, ipa + 48'h0765_4000, 2, "invalid level-1 descriptor, bit set", FAULT_TRANSLATION);
++    do begin
++      ipa = random_ipa(0, 39);
++      descriptor = mem_read64(vms[0].ttb + 48'(table_index(ipa, 0) * 8));
++    end while (descriptor[0]);
++    add_walk(1, 0, ipa + 48'h12_3456_7000, 1, "invalid level-0 descriptor, bit set", FAULT_TRANSLATION);
++    run_walk_steps();
++
++    // SLVERR on the descriptors that the three entries came from
++    beats.push_back(44'(leaf_address(0, region, 2) >> 4));
++    beats.push_back(44'(leaf_address(0, block, 2) >> 4));
++    beats.push_back(44'(leaf_address(0, gigabyte, 1) >> 4));
++    foreach (beats[i]) begin
++      mem_error[beats[i]] = 1'b1;
++    end
++    add_walk(1, 0, new_page(0, region, LEAF_OK), 3, "level-2 read of a cached table answered SLVERR, bit set",
++             FAULT_EXTERNAL);
++    add_walk(1, 0, block + 48'h4_5000, 3, "read of a cached 2 MB block answered SLVERR, bit set", FAULT_EXTERNAL);
++    add_walk(1, 0, gigabyte + 48'h0234_5000, 2, "read of a cached 1 GB block answered SLVERR, bit set",
++             FAULT_EXTERNAL);
++    run_walk_steps();
++    foreach (beats[i]) begin
++      mem_error.delete(beats[i]);
++    end
++    error_beat = leaf_address(0, region, 1) >> 4;
++    mem_error[error_beat] = 1'b1;
++    add_walk(1, 0, new_page(0, region, LEAF_OK), 2, "level-1 read above a cached table answered SLVERR, bit set",
++             FAULT_EXTERNAL);
++    run_walk_steps();
++    mem_error.delete(error_beat);
++
++    // the same entries once the bit is cleared
++    add_walk(0, 0, new_page(0, region, LEAF_OK), 1, "page of a table cached before the bit was set");
++    add_walk(0, 0, block + 48'h16_7000, 0, "page of a 2 MB block cached before the bit was set");
++    add_walk(0, 0, gigabyte + 48'h2345_6000, 0, "page of a 1 GB block cached before the bit was set");
++    run_walk_steps();
++  endtask
++
 +  // CTRL.WALK_CACHE_OFF written while a walk waits on slow memory. The walk in
 +  // flight keeps its translation and fault and makes one to four reads, and the
 +  // write accepted after the ring response walks with the new value.
@@ -670,8 +838,11 @@
 +        add_walk(1, 0, new_page(0, region, LEAF_OK), 2, "level-1 read answering SLVERR, bit set");
 +        run_walk_steps();
 +        mem_error.delete(error_beat);
-+        add_walk(0, 0, new_page(0, region, LEAF_OK), -2, "page after the SLVERR, bit clear");
++        add_walk(0, 0, new_page(0, region, LEAF_OK), 1, "page after the SLVERR, bit clear");
 +        run_walk_steps();
++
++        // faulted walks, and faults ahead of the walk
++        faulted_walk_cases();
 +
 +        // every start level, then invalidations
 +        for (int v = 0; v < 4; v++) begin
@@ -1001,7 +1172,7 @@
    // main sequence
  
    initial begin
-@@ -3510,6 +4450,8 @@
+@@ -3510,6 +4621,8 @@
        "core_reset": max_cycles = 80000;
        "ring_reset": max_cycles = 80000;
        "counts": max_cycles = 60000;
@@ -1010,7 +1181,7 @@
        default: begin
          $display("ERROR unknown test %s", test_name);
          $display("BENCH FAIL");
-@@ -3543,6 +4485,8 @@
+@@ -3543,6 +4656,8 @@
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "counts": test_counts();
