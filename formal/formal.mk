@@ -6,9 +6,9 @@ ACK_PROOF_FILES := formal/ack_order.sby formal/ack_order_check.sv formal/proof_m
 	$(addprefix rtl/,smmu_pkg.sv clock_gate.sv count_compare.sv count_increment.sv find_first_set.sv \
 	find_oldest.sv onehot_encode.sv slot_lookup.sv sram_cnt_64x64.sv smmu_sync.sv)
 
-# The RTL and the two sign-off mutants that only reorder acknowledges must be
+# The RTL and the sign-off mutants that only reorder acknowledges must be
 # proved. Each broken copy must fail at its own assertion.
-ACK_PROOF_PASS := rtl mutant_21 mutant_100
+ACK_PROOF_PASS := rtl mutant_21 mutant_100 mutant_105
 ACK_PROOF_FAIL := dropped_ack ack_gap
 ACK_PROOF_EXPECT.dropped_ack := ack_on_release
 ACK_PROOF_EXPECT.ack_gap := due_bound
