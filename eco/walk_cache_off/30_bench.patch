@@ -64,7 +64,7 @@
      egr_w_beat = 0;
      aw_current = -1;
      w_current = -1;
-@@ -3276,7 +3295,7 @@
+@@ -3609,7 +3628,7 @@
      end
      check_fault_record(uid);
      reg_expect(REG_FAULT_COUNT, 32'd1, '1);
@@ -73,7 +73,7 @@
      reg_expect(REG_ECC_CORRECTED, 32'd0, '1);
      configure(1'b1);
      clear_fault_record();
-@@ -3485,6 +3504,1098 @@
+@@ -3818,6 +3837,1098 @@
               ring_responses);
    endtask
  
@@ -1172,7 +1172,7 @@
    // main sequence
  
    initial begin
-@@ -3510,6 +4621,8 @@
+@@ -3843,6 +4954,8 @@
        "core_reset": max_cycles = 80000;
        "ring_reset": max_cycles = 80000;
        "counts": max_cycles = 60000;
@@ -1181,7 +1181,7 @@
        default: begin
          $display("ERROR unknown test %s", test_name);
          $display("BENCH FAIL");
-@@ -3543,6 +4656,8 @@
+@@ -3876,6 +4989,8 @@
        "core_reset": test_core_reset();
        "ring_reset": test_ring_reset();
        "counts": test_counts();
