@@ -48,8 +48,8 @@ estimates.
 | DRC | no class beyond a stock block's | 0 markers judged; 73,261 markers in rules that stock blocks also break |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) |
 | Line and branch coverage | at least 90% | 99.7% and 99.7% |
-| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 (survivors under State) |
-| Power at 800 MHz, bench workload | | 88.6 mW, of which 68.0 mW in the macros |
+| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 in the default draw of both configurations (run 29); on release 1.2, 28 and 18 at `--seed 3`, 27 and 18 at `--seed 4`, and 24 and 19 at `--seed 2`, under the bar (survivors under State) |
+| Power at 800 MHz, bench workload | | 88.6 mW, of which 68.0 mW in the macros (40 mW of it the limits' 4 mW a macro); by class in `runs/28_power_area.rst` |
 | Global-route overflow at detailed routing | none | 0 (run 21) |
 | Hold buffers | 2,000 to 4,000 (review finding R21) | 4,452 (run 21; 3,987 in release 1.0) |
 
@@ -73,6 +73,22 @@ equal to release 1.1's (run 27, `runs/27_release.rst`). The release run
 the record was committed (a3531ba), gave SIGNOFF PASS. The change
 and its run are in `runs/26_walk_cache_off_eco.rst`, and its review in
 `doc/design_review.rst` (W1 to W9).
+
+Since release 1.2, only the bench, the model, the specification and the
+project's own steps have changed, so the routed layouts of both releases
+stay byte for byte as they were (runs 28 and 29 rebuilt them). The
+specification now states what a walk that ends in a fault leaves in the walk
+cache, and the bench patch tests it and the faults before a walk at both
+values of `CTRL.WALK_CACHE_OFF` (review finding W6). New bench tests catch
+nine survivors of further mutant draws (run 29). The model's egress writes
+carry the ingress write's length, which release 1.1's model got wrong. `make
+equiv-eco-crossed` shows that the change's equivalence step does not pass
+with a wrongly paired spare flop, and `make signoff` runs it. Run 28 measured
+where release 1.2's power, area and hold buffers go (`make power-report`,
+`make area-report`, `make hold-origin`), with ranked lists of changes that
+would recover them, none built. From a clean clone of ce3d811 sign-off's
+function checks passed on both configurations with unchanged figures, and
+`make handoff-check` passed on the release 1.2 package in run 28.
 
 Release 1.1 is commit 688abce (`doc/release-1.1.rst`, run 23), and release
 1.0 is commit 325e202 (`doc/release-1.0.rst`, run 16). Release 1.1 added the
@@ -102,21 +118,30 @@ These are open or rest on assumptions:
   carries "address not 0", whose driver lies 46.8 um from the spare group,
   beyond the plan's spare reach; those paths keep 327 ps of setup (review
   finding W2).
-- The mutant check draws 50 mutants, and its default draw took none from the
-  change's logic. A second draw (`--seed 3`) took two, a stuck level-1 hit
-  gate and a stuck register, and the bench caught both. A further draw
-  (`--seed 2`) with an earlier version of the change's bench caught 21 of 30
-  in the whole design, under the bar of 85%; its survivors are all in
-  release 1.1's logic, and no better test has been written for them yet.
+- Sign-off's mutant draw at `--seed 2` on release 1.2 catches 24 of 30 in
+  the whole design, under the bar of 26 (run 29). Its six survivors can't
+  be caught at the ports: `sram_ctx_256x128.sv:15` and
+  `sram_cnt_64x64.sv:17` differ only with `test_mode` at 1;
+  `secded_decode.sv:69` only for a three-bit error, which error injection
+  can't make; `find_oldest.sv:25` (egress B match) is equivalent;
+  `smmu_translate.sv:570` only adds context reads that nothing uses; and
+  `smmu_registers.sv:73` shows only with a core reset shorter than four
+  cycles. The draws at seeds 3 and 4 pass, and their survivors are listed
+  with their reasons in `runs/29_mutant_draws.rst`. Four of those are
+  judged to change no output by reasoning alone, without a proof.
 - Hold buffers rose to 4,452 with the spare groups, above the 2,000 to 4,000
-  that the review's finding R21 expected; hold is met at every corner.
+  that the review's finding R21 expected; hold is met at every corner. Run 28
+  traced them: 3,522 delay registers that take an input port, 453 sit at
+  SRAM inputs, 447 at scan inputs and 25 at the spare groups.
 - The read-back abuts copies only north edge to north edge: the west, east
   and south edges carry pins, so side by side the copies stand in columns
   with channels between them (review finding P1).
-- Four mutants survive, and none can be killed by a test: two change only the
-  order of acknowledges due together, which the specification leaves free
-  (proved with `make ack-order-proof`, run 17), and the ring's settle counter
-  and the TLB's new-frame flag are equivalent (`doc/plan.rst`, Testbench).
+- Four mutants survive the default draw, and none can be killed by a test:
+  two change only the order of acknowledges due together, which the
+  specification leaves free (proved with `make ack-order-proof`, run 17,
+  which now also proves the like mutant of the `--seed 2` draw), and the
+  ring's settle counter and the TLB's new-frame flag are equivalent
+  (`doc/plan.rst`, Testbench).
 - Sign-off's own RTL check compares 714 of 54,778 points by random cycles; the
   project's equivalence step proves the final netlist in full with scan off.
 - Logic cells are 2.7% above the aim of 50,000; the rise of run 10 is a
@@ -164,7 +189,7 @@ sign-off command's bench, coverage and mutant checks, the bench of release
 1.2 on its patched RTL (`signoff/smmu_write_eco1.toml`, lock, design and
 bench), the flow through placement with the floorplan, banned-cell and
 equivalence checks, and the early sign-off of the placed design. On a clean
-clone of 7a36d42 it took 10.5 minutes, beside a sign-off run (run 27),
+clone of ce3d811 it took 15 minutes, beside two sign-off runs (run 29),
 within the aim of 20.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, applies
@@ -179,7 +204,9 @@ insertion delay and skew of the clock trees at every register and SRAM.
 `make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make
 eco-slack` gives the slack and wire of every net the change rerouted, before
 and after, and `make equiv-eco` proves the change's netlist equal to its
-patched RTL. `make
+patched RTL. `make power-report`, `make area-report` and `make hold-origin`
+write the power, area and hold-buffer tables of release 1.2's layout to
+`build/power/`, `build/area/` and `build/hold/`. `make
 model` runs the protocol models and `make ack-order-proof` the acknowledge
 proof outside CI, `make spare-reach` and `make spare-eco` the two trials of
 a metal-only change with the spares on the routed layout, and `make
