@@ -613,7 +613,8 @@ bench or script read. W1 to W9 are what that read found.
      - note
      - The specification states that a write that faults before its walk
        makes no descriptor read either way.
-     - bench run walk_cache
+     - bench run walk_cache (out-of-range IPA; since run 29 also a stream
+       beyond the table and ``ing_awaddr[63:48]`` not 0, at both settings)
    * - W7
      - Nothing said by when a ``CTRL`` write cut by a ring reset has
        settled.
