@@ -73,7 +73,9 @@
       "+test=ecc",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=counts"
+      "+test=counts",
+      "+test=walk_cache",
+      "+test=walk_cache_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,6 +46,7 @@ PAGE_BITS = 12
 PA_MASK = (1 << 48) - 1
 COUNT_MAX = (1 << 32) - 1
 TLB_SETS = 256
+WALK_CACHE_ENTRIES = 256
 
 
 def bits(value, high, low):
@@ -112,6 +113,21 @@ class TlbEntry:
         # a block entry matches every page of its block
         shift = 9 * (3 - self.level)
         return self.vmid == vmid and (self.page >> shift) == (page >> shift)
+
+
+@dataclass
+class WalkCacheEntry:
+    """A level-2 table or block descriptor, or a level-1 block descriptor. The region is
+    every IPA bit above the descriptor's own range, and its low eight bits index the
+    array (IPA[28:21] at level 2, IPA[37:30] at level 1)."""
+    level: int
+    slot: int
+    region: int
+    descriptor: int
+
+    @staticmethod
+    def region_of(ipa, level):
+        return ipa >> (PAGE_BITS + 9 * (3 - level))
 
 
 @dataclass
@@ -212,6 +228,7 @@ class SmmuModel:
 
     def reset(self):
         self.enable = False
+        self.walk_cache_off = False
         self.strtab_base = 0
         self.strtab_size = 0
         self.fault_record = None
@@ -221,6 +238,8 @@ class SmmuModel:
         self.inject_single = False
         self.inject_double = False
         self.contexts = {}
+        self.slot_vmids = {}
+        self.walk_cache = [None] * WALK_CACHE_ENTRIES
         self.tlb = [[None, None] for _ in range(TLB_SETS)]
         self.lru = [0] * TLB_SETS
         self.tracker = deque()
@@ -237,6 +256,7 @@ class SmmuModel:
         data &= COUNT_MAX
         if address == REG_CTRL:
             self.enable = bool(data & 1)
+            self.walk_cache_off = bool(data & 2)
         elif address == REG_STRTAB_BASE_LO:
             self.strtab_base = (self.strtab_base & ~0xFFFFFFFF) | (data & ~0xF)
         elif address == REG_STRTAB_BASE_HI:
@@ -266,7 +286,7 @@ class SmmuModel:
     def read_register(self, address):
         record = self.fault_record
         if address == REG_CTRL:
-            value = int(self.enable)
+            value = int(self.enable) | (int(self.walk_cache_off) << 1)
         elif address == REG_STATUS:
             value = 1 | (int(not self.tracker) << 1) | (int(record is not None) << 2)
         elif address == REG_STRTAB_BASE_LO:
@@ -319,16 +339,46 @@ class SmmuModel:
         if not context.valid:
             return None, FAULT_STREAM_DISABLED
         self.contexts[sid] = context
+
+        # a slot given to another VMID must not reach the old VMID's tables
+        if self.slot_vmids.get(context.slot, context.vmid) != context.vmid:
+            self.walk_cache = [None] * WALK_CACHE_ENTRIES
+        self.slot_vmids[context.slot] = context.vmid
         return context, FAULT_NONE
+
+    def walk_cache_lookup(self, context, ipa):
+        """A level-2 entry, else a level-1 block, at or below the start level."""
+        if self.walk_cache_off:
+            return None
+        for level in (2, 1):
+            if level < context.start_level:
+                continue
+            region = WalkCacheEntry.region_of(ipa, level)
+            entry = self.walk_cache[region % WALK_CACHE_ENTRIES]
+            if entry and (entry.level, entry.slot, entry.region) == (level, context.slot, region):
+                return entry
+        return None
 
     def walk(self, context, ipa):
         """Returns (fault, pa_page, level)."""
         table = context.table
-        for level in range(context.start_level, 4):
-            index = bits(ipa, 47 - 9 * level, 39 - 9 * level)
-            descriptor, error = self.read(table + 8 * index)
-            if error:
-                return FAULT_EXTERNAL, None, None
+        hit = self.walk_cache_lookup(context, ipa)
+        first_level = hit.level if hit else context.start_level
+        fill = None
+        for level in range(first_level, 4):
+            if hit and level == first_level:
+                descriptor = hit.descriptor
+            else:
+                index = bits(ipa, 47 - 9 * level, 39 - 9 * level)
+                descriptor, error = self.read(table + 8 * index)
+                if error:
+                    return FAULT_EXTERNAL, None, None
+
+                # deepest level-2 entry or level-1 block read
+                if level == 2 or (level == 1 and not descriptor & 2):
+                    fill = WalkCacheEntry(level, context.slot, WalkCacheEntry.region_of(ipa, level),
+                                          descriptor)
+
             if not descriptor & 1:
                 return FAULT_TRANSLATION, None, None
             if bits(descriptor, 51, 48):
@@ -346,6 +396,8 @@ class SmmuModel:
                 return FAULT_PERMISSION, None, None
             offset_mask = (1 << (12 + 9 * (3 - level))) - 1
             pa = (address & ~offset_mask) | (ipa & offset_mask)
+            if fill:
+                self.walk_cache[fill.region % WALK_CACHE_ENTRIES] = fill
             return FAULT_NONE, pa >> PAGE_BITS, level
         raise AssertionError("walk ran past level 3")
 
@@ -440,6 +492,7 @@ class SmmuModel:
             self.syncs.append(Sync(tag, vmid, waiting))
             self.release_syncs()
             return
+        self.walk_cache = [None] * WALK_CACHE_ENTRIES
         for index in range(TLB_SETS):
             for way in range(2):
                 entry = self.tlb[index][way]

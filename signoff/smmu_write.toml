@@ -5,3 +5,15 @@ design = "design.json"
 synth = "build/synth/smmu_write.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/smmu_write.gds"
+
+# read counts of the fixed sequence of misses in the interface
+# specification, section Caching (bench run walk_cache)
+[[goal]]
+figure = "bench_walk_reads_cache_on"
+min = 16
+max = 16
+
+[[goal]]
+figure = "bench_walk_reads_cache_off"
+min = 72
+max = 72
