@@ -53,24 +53,24 @@ equiv-final: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
 	$(if $(ROUTED_NETLIST),,$(error ROUTED_NETLIST is not set))
 	$(call eqcheck_job,final,$(ROUTED_NETLIST),$(SYNTH_DIR)/stages)
 
-# The metal-only change's layout against its patched RTL, guided by the
-# stages of the patched synthesis. The spare flop that now holds an RTL
+# A metal-only change's layout against its patched RTL, guided by the
+# stages of the patched synthesis. A spare flop that now holds an RTL
 # register never changes in the checker's random runs, so it cannot be
 # paired by behaviour; in the checker's copy it carries that register's name
-# from the patched synthesis, as a register map would give it. Registers
-# stay free, so the name only guides the search.
+# from the patched synthesis, as the change's register map gives it.
+# Registers stay free, so the name only guides the search.
+ifneq ($(ECO_NAME),)
 .PHONY: equiv-eco
 
 equiv-eco: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS)
 	$(call eqcheck_job,eco,$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_RTL_FILES),$(ECO_REGISTERS),$(ECO_SYNTH_DIR)/registers.tsv)
 
-# The same step with a crossed map must not pass: the spare flop carries
-# CTRL.ENABLE's register name and that register's flop the new bit's. It
-# ends not equivalent (exit 1), or with no answer (exit 2) where the
-# checker's runs saw the paired registers differ but no port showed it
-# within its budget, as in run 28. A crash or a refused input counts as a
-# failure of this test, not of the map.
-EQ_CROSSED_MAP := tests/cases/equiv/crossed_register_map.txt
+# The same step with the change's crossed map must not pass: it pairs a
+# spare flop with another register's name. It ends not equivalent (exit 1),
+# or with no answer (exit 2) where the checker's runs saw the paired
+# registers differ but no port showed it within its budget. A crash or a
+# refused input counts as a failure of this test, not of the map.
+EQ_CROSSED_MAP := eco/$(ECO_NAME)/crossed_register_map.txt
 
 .PHONY: equiv-eco-crossed equiv-eco-crossed-run
 
@@ -88,3 +88,4 @@ equiv-eco-crossed:
 	else \
 		echo "equiv-eco-crossed: FAIL, the crossed map ended with exit '$$status'"; exit 1; \
 	fi
+endif

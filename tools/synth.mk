@@ -22,9 +22,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 
 synth: $(SYNTH_NETLIST)
 
-# The metal-only revision's RTL, synthesized the same way. Its netlist is the
-# revision's reference for the equivalence checks; the layout keeps the
-# release's cells.
+# A metal-only change's RTL (see eco/eco.mk), synthesized the same way. Its
+# netlist is the change's reference for the equivalence checks; the layout
+# keeps the release's cells.
+ifneq ($(ECO_NAME),)
 ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
@@ -39,3 +40,4 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $@ || { rm -f $@; exit 1; }
 
 eco-synth: $(ECO_SYNTH_NETLIST)
+endif
