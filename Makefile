@@ -67,12 +67,11 @@ include tools/tools.mk
 -include formal/formal.mk
 
 # Continuous integration: the README's test command. The sign-off command
-# judges the bench, its coverage and mutants, the metal-only change's patched
-# RTL and bench, and the placed design's constraints. The flow stops on an
-# unconstrained endpoint, an illegal macro or an unjoined supply.
-ci: test eco-model
+# judges the bench, its coverage and mutants, and the placed design's
+# constraints. The flow stops on an unconstrained endpoint, an illegal macro
+# or an unjoined supply.
+ci: test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/$(TOP)_$(ECO_LAYOUT).toml --only lock,design,bench
 	$(MAKE) place check-floorplan check-banned-placed equiv-place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 

@@ -40,7 +40,8 @@ checks:
 		sh checks/run_own_check.sh $$key || status=1; \
 	done; exit $$status
 
-# the same on the metal-only change's layout and its patched RTL
+# the same on a metal-only change's layout and its patched RTL
+ifneq ($(ECO_NAME),)
 ECO_CHECK_SETTINGS = FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_NETLIST=$(ECO_NETLIST) \
 	SLVT_DESIGN=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST)
 
@@ -51,3 +52,4 @@ checks-eco: $(ECO_COPY)/applied.txt
 
 check-banned-eco: lib
 	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_GDS)
+endif

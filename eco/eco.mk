@@ -1,17 +1,26 @@
-# Metal-only revisions of the released layout
+# Metal-only changes of the released layout
 #
-# The released RTL, bench and model stay as they are. Each revision's patches
-# (patch -p1, in name order) are applied to a copy under the build folder, and
-# its sign-off configuration reads that copy.
+# A change lives in eco/$(ECO_NAME)/: its RTL, bench and model patches
+# (patch -p1, in name order), the design.json that reads the patched copy,
+# plan.py, which writes the edit list and the register map, and the crossed
+# register map that its equivalence step must refuse. Its sign-off
+# configuration is signoff/$(TOP)_$(ECO_LAYOUT).toml, with a [frozen] table.
+# The released RTL, bench and model stay as they are: make applies the
+# patches to a copy under the build folder. With no change named, none of
+# this is built.
 
-ECO_NAME := walk_cache_off
+ECO_NAME ?=
+ECO_LAYOUT ?= eco1
+
+ifneq ($(ECO_NAME),)
+
 ECO_COPY := $(BUILD)/eco/$(ECO_NAME)
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_DESIGN := eco/$(ECO_NAME)/design.json
 ECO_SOURCES := $(RTL_FILES) tb/smmu_write_tb.sv $(wildcard model/*.py)
 ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 
-.PHONY: eco-copy eco-model eco-bench
+.PHONY: eco-copy eco-model
 
 $(ECO_COPY)/inputs.sha: FORCE
 	$(call content_stamp,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_DESIGN))
@@ -38,7 +47,6 @@ eco-model: $(ECO_COPY)/applied.txt
 # netlist, parasitics and GDS go beside the release's, named after the
 # change's sign-off configuration.
 ECO_PLAN := eco/$(ECO_NAME)/plan.py
-ECO_LAYOUT := eco1
 ECO_EDITS := $(BUILD)/pnr/$(ECO_LAYOUT).edits
 ECO_REGISTERS := $(BUILD)/pnr/$(ECO_LAYOUT).registers
 ECO_DEF := $(BUILD)/pnr/$(ECO_LAYOUT).def
@@ -57,3 +65,5 @@ $(ECO_EDITS) $(ECO_REGISTERS) &: $(BUILD)/pnr/$(ECO_LAYOUT).plan.sha
 		--report $(BUILD)/pnr/$(ECO_LAYOUT).plan.txt
 
 eco-plan: $(ECO_EDITS)
+
+endif

@@ -1,4 +1,4 @@
-# Area by class and density of the metal-only change's layout, and the origin of its hold buffers
+# Area by class and density of the routed layout, and the origin of its hold buffers
 
 # Each hold case redoes stage 8 on the tree's database with one setting
 # changed and writes its database to build/hold/, never over a stage.
@@ -6,7 +6,7 @@
 AREA_DIR := $(BUILD)/area
 HOLD_DIR := $(BUILD)/hold
 AREA_THREADS := 4
-AREA_LAYOUT := $(ECO_LAYOUT)
+AREA_LAYOUT := final
 AREA_STAGES := 3_scan_swap 4_global_place 5_repair_design 7_cts 8_repair 9_global_route 12_eco
 HOLD_STAGES := 8_repair 9_global_route 12_eco
 HOLD_CASES := flow margin_0 margin_in_uncertainty no_reserve no_uncertainty sram_derate_off shift_out scan_inputs_out spares_kept \
@@ -16,14 +16,14 @@ HOLD_CASE_FILES := $(foreach case,$(HOLD_CASES),$(HOLD_DIR)/whatif_$(case).txt)
 .PHONY: area-report hold-origin
 
 # area
-$(AREA_DIR)/cells.txt: $(ECO_DEF) flow/area_classes.tcl constraints/func.sdc
+$(AREA_DIR)/cells.txt: $(ROUTED_DEF) flow/area_classes.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	$(call pnr_run_with,area_classes,AREA_LAYOUT=$(AREA_LAYOUT) AREA_CELLS=$@ AREA_THREADS=$(AREA_THREADS),$(AREA_DIR)/area_classes.log)
 
 $(AREA_DIR)/area.rpt $(AREA_DIR)/density.rpt $(AREA_DIR)/classes.txt &: $(AREA_DIR)/cells.txt flow/area_tables.py \
 		$(foreach stage,$(AREA_STAGES),$(PNR_DIR)/$(stage).odb) $(ROUTED_DEF)
 	python3 flow/area_tables.py $< --stages $(foreach stage,$(AREA_STAGES),$(PNR_DIR)/$(stage).def) $(ROUTED_DEF) \
-		$(ECO_DEF) --out $(AREA_DIR)/area.rpt --density $(AREA_DIR)/density.rpt --classes $(AREA_DIR)/classes.txt
+		--out $(AREA_DIR)/area.rpt --density $(AREA_DIR)/density.rpt --classes $(AREA_DIR)/classes.txt
 
 area-report: $(AREA_DIR)/area.rpt
 
@@ -40,7 +40,7 @@ $(HOLD_DIR)/tree_typical.txt: $(PNR_DIR)/7_cts.odb flow/hold_origin.tcl constrai
 	@mkdir -p $(@D)
 	$(call pnr_run_with,hold_origin,HOLD_CASE=typical HOLD_DIR=$(HOLD_DIR) HOLD_THREADS=$(AREA_THREADS) HOLD_OPTIONS=,$(HOLD_DIR)/typical.log)
 
-$(HOLD_DIR)/trace_$(AREA_LAYOUT).txt: $(ECO_DEF) flow/hold_trace.tcl
+$(HOLD_DIR)/trace_$(AREA_LAYOUT).txt: $(ROUTED_DEF) flow/hold_trace.tcl
 	@mkdir -p $(@D)
 	$(call pnr_run_with,hold_trace,HOLD_LAYOUT=$(AREA_LAYOUT) HOLD_TRACE=$@,$(HOLD_DIR)/trace.log)
 

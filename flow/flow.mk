@@ -31,9 +31,9 @@ PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PN
 	SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS) \
 	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
 
-# The hand-off package is built from the metal-only change's layout (release
-# 1.2); HANDOFF_LAYOUT=final builds it from the release's routed layout.
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+# The hand-off package is built from the routed layout. With a metal-only
+# change named (ECO_NAME), it is built from the change's layout instead.
+HANDOFF_LAYOUT ?= $(if $(ECO_NAME),$(ECO_LAYOUT),final)
 HANDOFF_DEF = $(PNR_DIR)/$(HANDOFF_LAYOUT).def
 HANDOFF_NETLIST = $(PNR_DIR)/$(HANDOFF_LAYOUT).v
 HANDOFF_GDS = $(if $(filter final,$(HANDOFF_LAYOUT)),$(ROUTED_GDS),$(PNR_DIR)/$(HANDOFF_LAYOUT).gds)
@@ -196,11 +196,13 @@ check-floorplan-routed: $(ROUTED_DEF)
 	python3 checks/floorplan_check.py $(ROUTED_DEF) --floorplan-def $(PNR_DIR)/1_floorplan.def \
 		--lef $(PNR_LEF_FILES) --spares $(SPARE_PLAN)
 
-# the same against the metal-only change's layout, whose rewired spare pins
+# the same against a metal-only change's layout, whose rewired spare pins
 # must be on the nets of its edit list
+ifneq ($(ECO_NAME),)
 check-floorplan-eco: $(ECO_DEF)
 	python3 checks/floorplan_check.py $(ECO_DEF) --floorplan-def $(PNR_DIR)/1_floorplan.def \
 		--lef $(PNR_LEF_FILES) --spares $(SPARE_PLAN) --rewired $(ECO_EDITS)
+endif
 
 # Trial of a metal-only change, outside CI: every spare pin of the routed
 # layout wired into a small circuit of its group and routed on the signal
@@ -377,20 +379,29 @@ handoff-timing: $(HANDOFF_SLACKS)
 		$(foreach corner,slow fast,--corner $(corner) $(HANDOFF_CHECK_DIR)/slack_committed_$(corner).txt \
 		$(HANDOFF_CHECK_DIR)/slack_package_$(corner).txt)
 
-# Sign-off of the routed block, then the project's own checks. Both run
-# whatever the other reports, and either failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Sign-off of the routed block, then the project's own checks and proofs.
+# Each runs whatever the others report, and any failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A metal-only change, when
+# one is named, is signed off after the release with its own checks.
 .PHONY: signoff
-signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) handoff
+signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff \
+		$(if $(ECO_NAME),$(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST))
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_$(ECO_LAYOUT).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
-	$(MAKE) -k --no-print-directory checks-eco check-banned-eco check-floorplan-eco || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory ack-order-proof || status=1; \
+	$(if $(ECO_NAME),$(MAKE) --no-print-directory signoff-eco || status=1;) exit $$status
+
+# Metal-only change on the routed layout (see eco/eco.mk)
+ifneq ($(ECO_NAME),)
+
+.PHONY: signoff-eco
+signoff-eco: $(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST)
+	@status=0; signoff run signoff/$(TOP)_$(ECO_LAYOUT).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory checks-eco check-banned-eco check-floorplan-eco || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory equiv-eco-crossed || status=1; exit $$status
 
-# Metal-only change on the routed layout (see eco/eco.mk)
 $(PNR_DIR)/$(ECO_LAYOUT).sha: $(ECO_EDITS) $(PNR_DIR)/final.sha FORCE
 	$(call content_stamp,$(ECO_EDITS) $(PNR_DIR)/final.sha flow/metal_eco.tcl flow/scenes.tcl flow/extract.tcl,THREADS=$(THREADS))
 
@@ -424,3 +435,5 @@ $(ECO_SLACKS): $(ECO_SLACK_DIR)/%.txt: $(ECO_SLACK_DIR)/nets.txt flow/net_slack.
 eco-slack: $(ECO_SLACKS)
 	python3 flow/slack_table.py $(ECO_SLACK_DIR) > $(ECO_SLACK_DIR)/table.txt
 	cat $(ECO_SLACK_DIR)/table.txt
+
+endif

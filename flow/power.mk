@@ -1,7 +1,7 @@
-# Power of the metal-only change's routed layout on the bench's workload
+# Power of the routed layout on the bench's workload
 
 POWER_DIR := $(BUILD)/power
-POWER_LAYOUT := $(ECO_LAYOUT)
+POWER_LAYOUT := final
 # The layout is measured as it stands. Its files are hashed into the stamps
 # but are no prerequisites, so this never rebuilds it: make eco does.
 POWER_LAYOUT_FILES := $(addprefix $(PNR_DIR)/$(POWER_LAYOUT).,v odb spef)
@@ -9,11 +9,11 @@ POWER_THREADS := 4
 POWER_CORNERS := typical slow fast
 POWER_PLUSARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 POWER_SCOPE = $(BENCH_TOP)/dut
-POWER_BENCH = $(ECO_COPY)/tb/smmu_write_tb.sv
+POWER_BENCH = tb/smmu_write_tb.sv
 POWER_MODELS := tb/macros/macro_bench.sv $(foreach macro,$(PNR_MACROS),tb/macros/$(macro).sv) \
 	$(sort $(wildcard tb/cells/*.sv))
 POWER_ACTIVITY := $(POWER_DIR)/netlist/workload.saif
-POWER_REFERENCE ?= $(wildcard $(BUILD)/signoff/$(TOP)_$(POWER_LAYOUT)/power/instances.tsv)
+POWER_REFERENCE ?= $(wildcard $(BUILD)/signoff/$(TOP)/power/instances.tsv)
 
 .PHONY: power-report
 
@@ -22,13 +22,13 @@ POWER_REFERENCE ?= $(wildcard $(BUILD)/signoff/$(TOP)_$(POWER_LAYOUT)/power/inst
 power_passed = test "$$(sed -n 's/^BENCH //p' $(1) | tail -1)" = PASS || { echo "$(1): the bench did not pass"; false; }
 
 # netlist run, with the activity and the SRAM accesses
-POWER_NETLIST_SOURCES = $(ECO_COPY)/rtl/smmu_pkg.sv $(PNR_DIR)/$(POWER_LAYOUT).v $(POWER_DIR)/netlist/cells.v \
+POWER_NETLIST_SOURCES = rtl/smmu_pkg.sv $(PNR_DIR)/$(POWER_LAYOUT).v $(POWER_DIR)/netlist/cells.v \
 	$(POWER_MODELS) tb/power_trace.sv tb/power_macros.sv $(POWER_BENCH)
 
-POWER_NETLIST_INPUTS = $(PNR_DIR)/$(POWER_LAYOUT).v $(ECO_COPY)/rtl/smmu_pkg.sv $(POWER_MODELS) tb/power_trace.sv \
+POWER_NETLIST_INPUTS = $(PNR_DIR)/$(POWER_LAYOUT).v rtl/smmu_pkg.sv $(POWER_MODELS) tb/power_trace.sv \
 	tb/power_macros.sv $(POWER_BENCH) checks/cell_models.py $(wildcard $(KIT_VERILOG)/*.v) tools/power.mk
 
-$(POWER_DIR)/netlist/inputs.sha: $(ECO_COPY)/applied.txt FORCE
+$(POWER_DIR)/netlist/inputs.sha: FORCE
 	$(call content_stamp,$(POWER_NETLIST_INPUTS),$(POWER_PLUSARGS) $(POWER_THREADS))
 
 $(POWER_ACTIVITY): $(POWER_DIR)/netlist/inputs.sha
@@ -41,13 +41,13 @@ $(POWER_ACTIVITY): $(POWER_DIR)/netlist/inputs.sha
 	mv $(@D)/running.saif $@
 
 # RTL run, with the SRAM reads that no register takes
-$(POWER_DIR)/rtl/inputs.sha: $(ECO_COPY)/applied.txt FORCE
-	$(call content_stamp,$(ECO_RTL_FILES) $(POWER_MODELS) tb/power_macros.sv tb/power_reads.sv $(POWER_BENCH) \
+$(POWER_DIR)/rtl/inputs.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(POWER_MODELS) tb/power_macros.sv tb/power_reads.sv $(POWER_BENCH) \
 		tools/power.mk,$(POWER_PLUSARGS) $(POWER_THREADS))
 
 $(POWER_DIR)/rtl/counts.log: $(POWER_DIR)/rtl/inputs.sha
 	rm -f $@
-	printf '%s\n' $(ECO_RTL_FILES) $(POWER_MODELS) tb/power_macros.sv tb/power_reads.sv $(POWER_BENCH) > $(@D)/files.f
+	printf '%s\n' $(RTL_FILES) $(POWER_MODELS) tb/power_macros.sv tb/power_reads.sv $(POWER_BENCH) > $(@D)/files.f
 	$(call power_sim,$(@D)/files.f,$(@D),,$(POWER_PLUSARGS))
 	@$(call power_passed,$(@D)/run.log) || exit 1
 	cp $(@D)/run.log $@
@@ -66,7 +66,7 @@ $(POWER_DIR)/power_%.rpt: $(POWER_DIR)/power_%.sha
 		POWER_THREADS=$(POWER_THREADS) POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(POWER_ACTIVITY),$(POWER_DIR)/power_$*.log)
 
 # tables by class
-POWER_TABLE_INPUTS = flow/power_table.py $(SPARE_PLAN) $(ECO_EDITS) runs/signoff.csv signoff/$(TOP).limits.toml \
+POWER_TABLE_INPUTS = flow/power_table.py $(SPARE_PLAN) runs/signoff.csv signoff/$(TOP).limits.toml \
 	$(POWER_REFERENCE)
 
 $(POWER_DIR)/table.sha: FORCE
@@ -75,8 +75,8 @@ $(POWER_DIR)/table.sha: FORCE
 $(POWER_DIR)/power.rst: $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(corner).rpt) $(POWER_DIR)/rtl/counts.log \
 		$(POWER_DIR)/table.sha
 	python3 flow/power_table.py --dir $(POWER_DIR) --activity $(POWER_ACTIVITY) --netlist-log $(POWER_DIR)/netlist/run.log \
-		--rtl-log $(POWER_DIR)/rtl/counts.log --spares $(SPARE_PLAN) --edits $(ECO_EDITS) --signoff-csv runs/signoff.csv \
-		--signoff-name $(TOP)_$(POWER_LAYOUT) --limits signoff/$(TOP).limits.toml \
+		--rtl-log $(POWER_DIR)/rtl/counts.log --spares $(SPARE_PLAN) --signoff-csv runs/signoff.csv \
+		--signoff-name $(TOP) --limits signoff/$(TOP).limits.toml \
 		$(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@ > $(POWER_DIR)/power_table.log \
 		|| { tail -5 $(POWER_DIR)/power_table.log; rm -f $@; exit 1; }
 	@tail -1 $(POWER_DIR)/power_table.log

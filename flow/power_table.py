@@ -201,7 +201,7 @@ def read_spares(plan, edits):
                 raise ReportError("%s:%d: unparsed line: %s" % (plan, number, line))
             spares.add(fields[1])
     used = set()
-    for number, line in enumerate(lines_of(edits), 1):
+    for number, line in enumerate(lines_of(edits) if edits else [], 1):
         fields = line.split()
         if fields and fields[0] == "connect":
             if len(fields) != 4:
@@ -510,7 +510,7 @@ def main():
     parser.add_argument("--netlist-log", required=True, help="log of the netlist run, with the SRAM counts")
     parser.add_argument("--rtl-log", required=True, help="log of the RTL run, with the read counts")
     parser.add_argument("--spares", required=True, help="spare-cell plan of global placement")
-    parser.add_argument("--edits", required=True, help="edit list of the metal-only change")
+    parser.add_argument("--edits", help="edit list of a metal-only change, whose spares are in use")
     parser.add_argument("--signoff-csv", required=True)
     parser.add_argument("--signoff-name", required=True)
     parser.add_argument("--limits", required=True, help="the specification's limits, for the macro power")

@@ -1,4 +1,4 @@
-# Acknowledge order of the sync table, proved on smmu_sync outside CI
+# Acknowledge order of the sync table, proved on smmu_sync (make signoff, not CI)
 
 ACK_PROOF_DIR := $(BUILD)/formal/ack_order
 ACK_PROOF_CASES := tests/cases/ack_order
