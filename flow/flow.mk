@@ -283,7 +283,7 @@ HANDOFF_SITE_LEF := $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 HANDOFF_SIM_MODELS = $(wildcard tb/macros/macro_bench.sv) $(foreach macro,$(PNR_MACROS),tb/macros/$(macro).sv) \
 	$(sort $(wildcard tb/cells/*.sv))
 
-.PHONY: views handoff handoff-check handoff-top handoff-read handoff-timing
+.PHONY: views handoff handoff-check handoff-abstract handoff-top handoff-read handoff-timing
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(HANDOFF_DEF) flow/views.tcl constraints/func.sdc
 	$(call pnr_view,$*)
@@ -340,7 +340,14 @@ handoff: views $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(LIB_DIR)/removed.txt $(if $(f
 # handoff-check take the package as it stands, so a test can point them at
 # a package of its own.
 handoff-check: handoff
-	$(MAKE) --no-print-directory handoff-top handoff-read handoff-timing
+	$(MAKE) --no-print-directory handoff-abstract handoff-top handoff-read handoff-timing
+
+# The package's abstract keeps the outline, pins and blocked layers of
+# release 1.1, which the top level has placed.
+HANDOFF_ABSTRACT_KEPT := checks/abstract_release_1_1.txt
+
+handoff-abstract:
+	python3 checks/abstract_summary.py $(HANDOFF_DIR)/lef/$(TOP).lef --against $(HANDOFF_ABSTRACT_KEPT)
 
 # the abstract in a small top: two copies in each orientation in abutting
 # pairs, with pin access, a few routes and the supply grid. HANDOFF_TOP_SHIFT
