@@ -1426,6 +1426,13 @@ The RTL of release 1.1 and its scripts stay as they are. The change is a
 patch to a copy of the RTL, and the layout change is made with the spare
 cells of groups 44 and 39. No cell is added, removed, resized or moved.
 
+From release 1.3 the bit stands in the RTL itself, and the block is laid out
+again from synthesis on release 1.1's floorplan. This section describes
+release 1.2's layout as it was made. Its patches, plan script and sign-off
+configuration (``eco/walk_cache_off/``, ``signoff/smmu_write_eco1.toml``)
+are kept in the release's commit (see the README), and the metal-only stage
+itself stays in the flow for the next such change.
+
 The logic
 ---------
 
