@@ -51,17 +51,19 @@ $(ACK_PROOF_DIR)/rtl/covered: $(ACK_PROOF_DIR)/rtl/copied
 	grep -o "reached cover statement .*" $(@D)/cover/logfile.txt | sed "s/^/rtl: /" > $@
 
 # Sign-off mutants that survive the bench, each proved equal to the RTL by a
-# miter of the unit and its mutated copy (make signoff, not CI)
+# miter of the unit and its mutated copy, and the ring node's guarantee that
+# one of the miters assumes (make signoff, not CI)
 
 MUTANT_PROOF_DIR := $(BUILD)/formal/mutants
 MUTANT_PROOF_CASES := tests/cases/mutant_proofs
 MUTANT_PROOF_FILES := $(wildcard formal/mutant_*.sby) $(wildcard formal/*_miter.sv) \
-	$(addprefix rtl/,smmu_pkg.sv synchronizer.sv count_compare.sv find_first_set.sv find_oldest.sv smmu_registers.sv)
+	formal/ring_request.sby formal/ring_request_check.sv \
+	$(addprefix rtl/,smmu_pkg.sv synchronizer.sv count_compare.sv find_first_set.sv find_oldest.sv \
+	smmu_registers.sv smmu_ring.sv)
 
-# The mutants must be proved, and each broken copy must fail at the miter's
-# equality assertion.
-MUTANT_PROOF_PASS := b_match_35 group_above_53 req_armed
-MUTANT_PROOF_FAIL := b_match_34 group_above_53_high req_armed_ring_free
+# The proofs must pass, and each broken copy must fail at its named assertion.
+MUTANT_PROOF_PASS := b_match_35 group_above_53 req_armed ring_request
+MUTANT_PROOF_FAIL := b_match_34 group_above_53_high req_armed_ring_free ring_request_kept
 
 MUTANT_UNIT.b_match := find_oldest
 MUTANT_UNIT.group_above := count_compare
@@ -69,11 +71,15 @@ MUTANT_UNIT.req_armed := smmu_registers
 MUTANT_SBY.b_match := mutant_b_match
 MUTANT_SBY.group_above := mutant_limit_compare
 MUTANT_SBY.req_armed := mutant_accept
+MUTANT_SBY.ring_request := ring_request
+MUTANT_EXPECT.ring_request := request_in_reset
 
-# a case's unit and proof are named by the start of its name
-mutant_family = $(firstword $(foreach family,b_match group_above req_armed,$(if $(filter $(family)%,$(1)),$(family))))
+# A case's unit, proof and expected assertion are named by the start of its
+# name. A case without a unit checks the RTL, patched or not.
+mutant_family = $(firstword $(foreach family,b_match group_above req_armed ring_request,$(if $(filter $(family)%,$(1)),$(family))))
 mutant_unit = $(MUTANT_UNIT.$(call mutant_family,$(1)))
 mutant_sby = $(MUTANT_SBY.$(call mutant_family,$(1)))
+mutant_expect = $(or $(MUTANT_EXPECT.$(call mutant_family,$(1))),outputs_equal)
 
 .PHONY: mutant-proofs
 
@@ -83,16 +89,16 @@ mutant-proofs: $(foreach case,$(MUTANT_PROOF_PASS),$(MUTANT_PROOF_DIR)/$(case)/p
 
 # The patch may also touch the miter. The patched unit is renamed to
 # UNIT_mutant and the original is put back beside it.
-$(MUTANT_PROOF_DIR)/%/copied: $(MUTANT_PROOF_FILES) $(MUTANT_PROOF_CASES)/%.patch
+$(MUTANT_PROOF_DIR)/%/copied: $(MUTANT_PROOF_FILES) $(wildcard $(MUTANT_PROOF_CASES)/*.patch)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp --parents $(MUTANT_PROOF_FILES) $(@D)
-	patch -d $(@D) -p1 --quiet < $(MUTANT_PROOF_CASES)/$*.patch
-	sed 's/^module $(call mutant_unit,$*)\b/module $(call mutant_unit,$*)_mutant/' \
-		$(@D)/rtl/$(call mutant_unit,$*).sv > $(@D)/rtl/$(call mutant_unit,$*)_mutant.sv
-	grep -q "^module $(call mutant_unit,$*)_mutant" $(@D)/rtl/$(call mutant_unit,$*)_mutant.sv
-	! cmp -s rtl/$(call mutant_unit,$*).sv $(@D)/rtl/$(call mutant_unit,$*).sv
-	cp rtl/$(call mutant_unit,$*).sv $(@D)/rtl/
+	$(if $(wildcard $(MUTANT_PROOF_CASES)/$*.patch),patch -d $(@D) -p1 --quiet < $(MUTANT_PROOF_CASES)/$*.patch)
+	$(if $(call mutant_unit,$*),sed 's/^module $(call mutant_unit,$*)\b/module $(call mutant_unit,$*)_mutant/' \
+		$(@D)/rtl/$(call mutant_unit,$*).sv > $(@D)/rtl/$(call mutant_unit,$*)_mutant.sv)
+	$(if $(call mutant_unit,$*),grep -q "^module $(call mutant_unit,$*)_mutant" $(@D)/rtl/$(call mutant_unit,$*)_mutant.sv)
+	$(if $(call mutant_unit,$*),! cmp -s rtl/$(call mutant_unit,$*).sv $(@D)/rtl/$(call mutant_unit,$*).sv)
+	$(if $(call mutant_unit,$*),cp rtl/$(call mutant_unit,$*).sv $(@D)/rtl/)
 	touch $@
 
 # Only an unbounded proof passes (k-induction, or a converged PDR). A bounded
@@ -108,6 +114,6 @@ $(MUTANT_PROOF_DIR)/%/proved: $(MUTANT_PROOF_DIR)/%/copied
 $(MUTANT_PROOF_DIR)/%/failed: $(MUTANT_PROOF_DIR)/%/copied
 	rm -rf $(@D)/prove
 	cd $(@D)/formal && sby -f -d ../prove $(call mutant_sby,$*).sby > ../prove.log 2>&1 || true
-	grep -q "^FAIL" $(@D)/prove/status && grep -q "failed assertion .*\.outputs_equal " $(@D)/prove/logfile.txt \
-		|| { grep "summary\|DONE" $(@D)/prove.log; echo "$*: did not fail at outputs_equal"; exit 1; }
+	grep -q "^FAIL" $(@D)/prove/status && grep -q "failed assertion .*\.$(call mutant_expect,$*) " $(@D)/prove/logfile.txt \
+		|| { grep "summary\|DONE" $(@D)/prove.log; echo "$*: did not fail at $(call mutant_expect,$*)"; exit 1; }
 	echo "$*: fails as it must, $$(grep -o 'failed assertion .*' $(@D)/prove/logfile.txt | head -n 1)" > $@
