@@ -399,7 +399,8 @@ All signals are on ``clk_ring``.
    * - ``ring_node_id``
      - in
      - 4
-     - this node's ID. It must only change while ``rst_ring_n`` is low.
+     - this node's ID. It must only change while ``rst_ring_n`` is low or
+       in scan shift.
 
 AXI signals that are not ports
 ------------------------------
@@ -1021,6 +1022,42 @@ beat accepted after the write's response.
 * If the beat belongs to a write that faults, it is dropped and neither
   counter moves.
 
+Errors of three or more bits
+----------------------------
+
+Injection flips at most two bits, but a stored codeword can take more errors,
+and what the block then does depends on the syndrome. Each bit of a codeword
+has a Hamming position. Payload bit i (0 to 71) sits at the (i + 1)-th number
+from 3 up that is not a power of two, so bits 0, 1, 2, 3 and 4 sit at 3, 5,
+6, 7 and 9, and bit 71 at 79. Check bit 72 + j sits at 2^j (j from 0 to 6)
+and is the XOR of the payload bits whose position has bit j set. Bit 79, at
+position 0, makes the XOR of all 80 bits 0. The syndrome of an error is the
+XOR of the positions of the bits it flips.
+
+An error of an odd number of bits whose syndrome is 79 or less is taken for a
+single error, which SEC-DED cannot avoid:
+
+* If the syndrome is the position of a payload bit, that bit is flipped too.
+  For example, errors in data bits 0, 1 and 4 (positions 3, 5 and 9) give
+  syndrome 15, the position of data bit 10, so the beat leaves with four
+  wrong data bits.
+* If the syndrome is 0 or the position of a check bit, no payload bit is
+  flipped, and the beat leaves with the payload bits of the error wrong.
+  Errors in data bits 0, 1 and 2 (positions 3, 5 and 6) give syndrome 0.
+
+In both cases the beat leaves with its strobes as decoded (wrong only where a
+strobe bit was flipped), the write is answered with its ``egr_bresp``, and
+``ECC_CORRECTED`` increments.
+
+An odd error whose syndrome is above 79 names no bit. It is uncorrectable and
+handled as a double error: the beat leaves with ``egr_wstrb`` all 0, the
+write is answered SLVERR, and ``ECC_UNCORRECTED`` increments. Errors in data
+bits 40, 50 and 60 (positions 47, 57 and 68) give syndrome 82.
+
+An even error with a syndrome other than 0 is handled as a double error too.
+An even error with syndrome 0 is not seen. The beat leaves with the bits of
+the error wrong, and neither counter moves.
+
 Resets
 ======
 
@@ -1057,6 +1094,36 @@ never with an older access's. Whether or not such a write took effect is
 settled before the first access after the ring reset is answered. The core
 registers, ``CTRL.WALK_CACHE_OFF`` among them, keep their values through a
 ring reset alone.
+
+Scan shift
+----------
+
+In scan shift (``test_mode`` and ``scan_en`` at 1, both clocks at 100 MHz)
+the chains run through every flop of the block. Shift may start in any
+cycle, also in the middle of traffic, and the block then loses its state.
+Every write, read, message, pending sync and ring access in flight is dropped
+without a response. The outputs other than ``scan_out`` follow the chains,
+so they mean nothing until the block has been reset, and the partners of
+every link must ignore them. No macro is enabled in a cycle in which
+``test_mode`` is 1, whatever the other inputs do, so shift never reads or
+writes an array.
+
+To leave shift, ``test_mode`` and ``scan_en`` return to 0 and both resets are
+applied. Each reset goes low no later than the cycle in which ``test_mode``
+and ``scan_en`` fall, and stays low for at least four cycles of its own clock
+after that cycle. A flop takes its reset only while ``scan_en`` is 0, so
+reset cycles in shift do not count. The two resets may end in either order.
+``test_mode`` must stay at 0 from then on, because initialization clears the
+TLB and the counter arrays through the macros' enables.
+
+The block then behaves as after power-on. The core is ready within 300
+cycles of ``rst_core_n`` rising, every register holds its reset value, the
+context cache, TLB and walk cache are empty, and the ports behave as the
+table below gives from the first cycle after each reset. For example, a
+write presented in the first cycle after the core reset is accepted once the
+core is ready and faults as stream disabled, and a ring request in the first
+cycle after the ring reset is answered UNAVAILABLE while the core
+initializes.
 
 First cycle after each reset
 ----------------------------
@@ -1210,3 +1277,6 @@ Where requests meet
        access after the reset gets its own answer.
    * - Request for the node while one is handled
      - Answered BUSY, with no effect.
+   * - Scan shift in the middle of traffic
+     - Everything in flight is lost without a response. Both resets must
+       follow before the block is used again (Scan shift).
