@@ -53,6 +53,28 @@ def bits(value, high, low):
     return (value >> low) & ((1 << (high - low + 1)) - 1)
 
 
+# Hamming positions of the 80 codeword bits: payload bits at the numbers from 3
+# up that are not powers of two, check bit 72 + j at 2**j, overall parity at 0
+CODE_POSITIONS = ([n for n in range(3, 128) if n & (n - 1)][:72]
+                  + [1 << check for check in range(7)] + [0])
+
+
+def stored_error(flipped):
+    """Outcome of errors at the given codeword bits: (kind, payload bits that
+    leave wrong), where kind is 'corrected', 'uncorrectable' or 'unseen'."""
+    syndrome = 0
+    for bit in flipped:
+        syndrome ^= CODE_POSITIONS[bit]
+    wrong = {bit for bit in flipped if bit < 72}
+    if len(flipped) % 2 == 0:
+        return ('uncorrectable' if syndrome else 'unseen'), wrong
+    if syndrome > CODE_POSITIONS[71]:
+        return 'uncorrectable', wrong
+    if syndrome in CODE_POSITIONS[:72]:
+        wrong ^= {CODE_POSITIONS.index(syndrome)}
+    return 'corrected', wrong
+
+
 class Memory:
     """Sparse byte-addressed memory behind the read master."""
 

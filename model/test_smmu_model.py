@@ -8,7 +8,7 @@ from smmu_model import (
     INV_OP_VMID, INV_OP_VMID_ADDR, REG_CTRL, REG_CTX_INV, REG_ECC_CORRECTED, REG_ECC_INJECT,
     REG_ECC_UNCORRECTED, REG_FAULT_ADDR_LO, REG_FAULT_COUNT, REG_FAULT_STATUS, REG_ID,
     REG_STRTAB_BASE_HI, REG_STRTAB_BASE_LO, REG_STRTAB_SIZE, RESP_OKAY, RESP_SLVERR,
-    STATUS_BAD_ADDRESS, STATUS_OK, Context, Memory, SmmuModel, TableBuilder)
+    STATUS_BAD_ADDRESS, STATUS_OK, Context, Memory, SmmuModel, TableBuilder, stored_error)
 
 STRTAB = 0x1_0000_0000
 TABLES = 0x2_0000_0000
@@ -181,6 +181,17 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(self.model.ingress_b(), [(2, RESP_OKAY), (4, RESP_SLVERR)])
         self.assertEqual(self.model.read_register(REG_ECC_CORRECTED)[1], 1)
         self.assertEqual(self.model.read_register(REG_ECC_UNCORRECTED)[1], 1)
+
+    def test_stored_errors(self):
+        self.assertEqual(stored_error([17]), ('corrected', set()))
+        self.assertEqual(stored_error([79]), ('corrected', set()))
+        self.assertEqual(stored_error([5, 6]), ('uncorrectable', {5, 6}))
+        self.assertEqual(stored_error([0, 1, 4]), ('corrected', {0, 1, 4, 10}))
+        self.assertEqual(stored_error([0, 1, 2]), ('corrected', {0, 1, 2}))
+        self.assertEqual(stored_error([40, 50, 60]), ('uncorrectable', {40, 50, 60}))
+        self.assertEqual(stored_error([0, 1, 2, 3])[0], 'uncorrectable')
+        self.assertEqual(stored_error([0, 1, 2, 79]), ('unseen', {0, 1, 2}))
+        self.assertEqual(stored_error([0, 1, 3, 72]), ('unseen', {0, 1, 3}))
 
     def test_responses_in_order_with_out_of_order_b(self):
         tables = self.stream(9, vmid=16, slot=9, start_level=2)
