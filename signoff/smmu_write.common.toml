@@ -18,11 +18,11 @@ sdc = ["constraints/shift.sdc"]
 # SRAMs of the kit, each with the project's own simulation model
 [[macro]]
 name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.sv"]
+model = ["tb/macros/macro_bench.sv", "tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.sv"]
+model = ["tb/macros/macro_bench.sv", "tb/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x256"
