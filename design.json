@@ -57,7 +57,8 @@
   "bench": {
     "top": "smmu_write_tb",
     "files": [
-      "tb/smmu_write_tb.sv"
+      "tb/smmu_write_tb.sv",
+      "tb/macro_access_check.sv"
     ],
     "inc": [],
     "data": [],
