@@ -133,6 +133,87 @@ it. The kit ships no usable model of fakeram7_64x256 or
 fakeregfile_64x64, so the testbench uses our own models, which drive a
 changing pattern on the outputs in every cycle except the one after a read.
 
+Macro enables
+-------------
+
+The macros take most of the block's power, so each one is enabled only for
+an access that the function needs. The table gives, for every macro, the
+events on which it may be read and written. In any other cycle its chip
+enable (a register file's read or write enable) is low, and while
+``test_mode`` is 1 every macro is idle whatever the events, because the
+wrappers hold the enables off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Macro (instance)
+     - Read
+     - Write
+   * - DB0 to DB4 (``u_data_buffer.g_macro[k].u_db``)
+     - a row for the write at the head of the read side, when that write is
+       not dropped, has a beat in the buffer and two W output bank credits,
+       no row is written in the same cycle, and the cycle before was not a
+       two-beat read
+     - an odd beat in the W input register (a full row), or a lone even beat
+       in the pairing register that is not yet written, in a cycle with the W
+       input register empty (a half row)
+   * - CTX (``u_translate.u_context.u_array``)
+     - a write issued at T0, new from the AW queue or replayed from the
+       operation table
+     - the cycle after the read data of a context fill arrives
+   * - TLB (``u_translate.u_tlb.u_array``)
+     - the T1 step of every write, while no fill or invalidation runs; the
+       first cycle of a fill (read of the set); each step of an
+       invalidation sweep that still has sets to read
+     - the second cycle of a fill (the whole set); a sweep step whose set
+       read in the cycle before holds an entry to clear, with only valid bits
+       changed; every cycle of the clear after reset and after an
+       invalidate-all
+   * - WC (``u_translate.u_walker.u_array``)
+     - the level-2 probe of a walk that does not start at level 3, and the
+       level-1 probe in the cycle after it
+     - the last cycle of a walk that ends in a translation, if it read a
+       level-2 table descriptor or a level-1 or level-2 block from memory and
+       saw no walk-cache clear while it ran
+   * - CNT0 (``u_sync.u_issue_count``)
+     - a write without a fault at T3; a sync at T3 whose VMID holds a slot
+     - the cycle after a write's read; every row in the clear after reset
+   * - CNT1 (``u_sync.u_complete_count``)
+     - the cycle after an egress B matches an outstanding write (two cycles
+       after the B at the port)
+     - the cycle after a read; every row in the clear after reset
+
+A few of these reads are made before the need is known, because the
+deciding value arrives too late for the enable:
+
+* The context is read for a write issued in the same cycle as a miss
+  further down, which then squashes it.
+* The TLB is read at T1 before the context tag is checked, so a write that
+  misses the context or faults reads a set that it does not use.
+* The level-1 probe is issued while the level-2 probe's data is being
+  compared, so it is wasted when the level-2 probe hits. It is also made
+  when the walk starts at level 2, and while ``CTRL.WALK_CACHE_OFF`` is 1,
+  when no probe can hit. Neither case needs it, and both could be gated off
+  in a later RTL release.
+
+The reset is the one time that a macro is enabled with no traffic at all.
+While ``rst_core_n`` is low, the TLB engine is held at the start of its clear
+and the counter clear at its first row, so the TLB and both counter macros
+write row 0 in every reset cycle. Their clears then run from row 0 once the
+reset ends. No other macro is enabled during the reset.
+
+Every testbench run holds each macro to this table, cycle by cycle, with the
+events rebuilt from the units' own state (the pipeline stages, the TLB engine
+and walker states, the fill state, the read and fill pointers), never from
+the enable logic itself. The checker starts at the first core reset and stops
+at any cycle with ``test_mode`` at 1, until the next core reset, because a
+scan shift leaves the state undefined. A second set of rules sees only the
+macro pins and the block ports, so it also holds on a flattened netlist: no
+macro is enabled with ``test_mode`` at 1, the context is never read while the
+read master has a read in flight or returned it in the cycle before, and CNT1
+is read only two cycles after an egress B.
+
 Normal operation
 ================
 
@@ -695,7 +776,8 @@ Testbench
 The testbench drives the ports as *smmu_write interface* specifies them,
 plays memory on the read master and the interconnect on the egress, and
 checks every transfer against its own copy of the tables. Inside the block it
-looks only at the SRAM models, which count their reads and writes. With no
+looks at the SRAM models, which count their reads and writes, and holds every
+macro to the table in `Macro enables`_. With no
 write, message or register operation in flight, neither the TLB nor the walk
 cache is enabled, and a walk reads the walk cache at most twice, once for a
 level-2 entry and once for a level-1 block.
