@@ -68,10 +68,13 @@ include tools/tools.mk
 
 # Continuous integration: the README's test command. The sign-off command
 # judges the bench, its coverage and mutants, and the placed design's
-# constraints. The flow stops on an unconstrained endpoint, an illegal macro
+# constraints. The bench runs again in the project's own build, which adds the
+# unit-level macro enable checks that sign-off's bench may not hold. The flow
+# stops on an unconstrained endpoint, an illegal macro
 # or an unjoined supply.
 ci: test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) bench
 	$(MAKE) place check-floorplan check-banned-placed equiv-place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 

@@ -58,7 +58,7 @@
     "top": "smmu_write_tb",
     "files": [
       "tb/smmu_write_tb.sv",
-      "tb/macro_access_check.sv"
+      "tb/macro_pin_check.sv"
     ],
     "inc": [],
     "data": [],

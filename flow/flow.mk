@@ -396,7 +396,7 @@ signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff 
 	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
-	$(MAKE) --no-print-directory ack-order-proof mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory bench ack-order-proof mutant-proofs || status=1; \
 	$(if $(ECO_NAME),$(MAKE) --no-print-directory signoff-eco || status=1;) exit $$status
 
 # Metal-only change on the routed layout (see eco/eco.mk)
