@@ -203,16 +203,19 @@ and the counter clear at its first row, so the TLB and both counter macros
 write row 0 in every reset cycle. Their clears then run from row 0 once the
 reset ends. No other macro is enabled during the reset.
 
-Every testbench run holds each macro to this table, cycle by cycle, with the
-events rebuilt from the units' own state (the pipeline stages, the TLB engine
-and walker states, the fill state, the read and fill pointers), never from
-the enable logic itself. The checker starts at the first core reset and stops
-at any cycle with ``test_mode`` at 1, until the next core reset, because a
-scan shift leaves the state undefined. A second set of rules sees only the
-macro pins and the block ports, so it also holds on a flattened netlist: no
-macro is enabled with ``test_mode`` at 1, the context is never read while the
-read master has a read in flight or returned it in the cycle before, and CNT1
-is read only two cycles after an egress B.
+The project's build of the testbench (``make bench``) holds each macro to
+this table in every run, cycle by cycle, with the events rebuilt from the
+units' own state (the pipeline stages, the TLB engine and walker states, the
+fill state, the read and fill pointers), never from the enable logic itself.
+These checks are bound into the units, and sign-off's bench may not look
+inside the block, so sign-off runs a smaller set of rules that needs only the
+ports and the macro models' own read counts. It holds on netlists and on
+sign-off's mutants as well: the context is never read while the read master
+has a read in flight or returned it in the cycle before, and CNT1 is read only
+two cycles after an egress B. The scan-shift test of the core_reset run checks
+that no macro is enabled while ``test_mode`` is 1. Both sets of checks start
+at the first core reset and stop at any cycle with ``test_mode`` at 1, until
+the next core reset, because a scan shift leaves the state undefined.
 
 Normal operation
 ================
@@ -776,9 +779,8 @@ Testbench
 The testbench drives the ports as *smmu_write interface* specifies them,
 plays memory on the read master and the interconnect on the egress, and
 checks every transfer against its own copy of the tables. Inside the block it
-looks at the SRAM models, which count their reads and writes, and holds every
-macro to the table in `Macro enables`_. With no
-write, message or register operation in flight, neither the TLB nor the walk
+looks only at the SRAM models, which count their reads and writes, and the
+project's build adds the checks of `Macro enables`_. With no write, message or register operation in flight, neither the TLB nor the walk
 cache is enabled, and a walk reads the walk cache at most twice, once for a
 level-2 entry and once for a level-1 block.
 
