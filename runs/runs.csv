@@ -30,3 +30,5 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 27_release,2026-12-23 10:03,release (fresh clone of e29bb7f; make signoff --record for both configurations),47.2,0,5.8,0,0,24892,60.32,4452,e29bb7f,release 1.2 from a fresh clone: SIGNOFF PASS for smmu_write and smmu_write_eco1 with own checks on both layouts and both equivalence proofs; goals 13 of 13; walk reads 16 and 72; DEFs byte for byte those of runs 21 and 26
 28_power_area,2026-12-23 13:00,final and metal-only change (fresh clone of 67250ab; make eco handoff-check; power-report; area-report; hold-origin; equiv-eco-crossed),47.2,0,5.8,0,0,24892,60.32,4452,67250ab,"measurement only: 48.8 mW at TT on the workload (estimate; sign-off adds 4 mW a macro); clock network 36.0 mW; hold buffers 3,522 at input-port registers, 453 at SRAM inputs, 447 at scan inputs, 25 at spares; handoff-check passes; DEFs byte for byte those of run 27"
 29_mutant_draws,2026-12-23 16:20,function checks (fresh clone of ce3d811; make eco; signoff --only function on both configurations; mutants at seeds 2 3 4),47.2,0,5.8,0,0,24892,60.32,4452,ce3d811,"bench only: draws on release 1.2 at default/seed 2/3/4 29/24/28/27 of 30 and 17/19/18/18 of 20 (seed 2 under the bar, six survivors no port test reaches); function checks pass on both configurations; DEFs byte for byte those of run 27"
+30_bench_completed,2026-12-23 21:50,function checks (bench lock design coverage gatesim; mutants at default and seeds 2 3 4; make mutant-proofs),56.6,0,2.3,0,0,24876,60.28,4667,273b412,"bench only: scan shift in traffic, three-bit errors and macro enable rules, each seen to fail on a broken copy; draws default/2/3/4 29/27/29/30 of 30 and 17/19/18/18 of 20, all over the bars; three survivors proved equal; layout figures are run 31's"
+31_release,2026-12-23 23:20,release (fresh clone of 75efd6d; make signoff --record; pulled 853b1b7 after a bench fix; signoff --release; handoff-check),56.6,0,2.3,0,0,24876,60.28,4667,853b1b7,"release 1.3: rolled-in RTL laid out again on release 1.1's floorplan with no flow change; SIGNOFF PASS with the lock judged; own checks and final equivalence pass; hold +2.3 ps at FF; wire 627,653 um; 48.8 mW by the flow's analysis; DEF byte for byte the development build's"
