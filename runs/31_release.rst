@@ -45,7 +45,11 @@ own checks                        four-state (RTL and final), SLVT share
                                   pass
 final equivalence                 EQUIVALENT (exit 0), scan held off
 ``signoff ... --release``         stopped, repeated (below)
-hand-off                          package built by ``make signoff``
+hand-off                          ``make handoff-check THREADS=8`` after
+                                  the rebuild: abstract equal to release
+                                  1.1's (outline, 1,769 pins, layers), six
+                                  constraint files read with only the
+                                  package and the kit, slacks within bounds
 ================================  ==========================================
 
 The release run
