@@ -38,9 +38,10 @@ netlist was proved equal to the RTL with scan held off. The record was
 committed (7e9c2e9). The release run, ``signoff run
 signoff/smmu_write.toml --release``, was started in the same clone but
 stopped, because ``make handoff-check`` run beside it at another thread
-count rebuilt the layout from global placement under it. The layout is
-rebuilt at the release's thread count and the release run repeated (run
-31).
+count rebuilt the layout from global placement under it. The layout was
+rebuilt at the release's thread count, byte for byte as before, and the
+repeated release run gave SIGNOFF PASS, 29 checks passed with the lock and
+the record. ``make handoff-check`` passed on the rebuilt package.
 
 Release 1.2 against release 1.3
 ===============================

@@ -44,7 +44,9 @@ own checks                        four-state (RTL and final), SLVT share
                                   12 runs), acknowledge and mutant proofs:
                                   pass
 final equivalence                 EQUIVALENT (exit 0), scan held off
-``signoff ... --release``         stopped, repeated (below)
+``signoff ... --release``         first run stopped (below); repeated run
+                                  SIGNOFF PASS, 29 checks passed, record
+                                  20 of 20
 hand-off                          ``make handoff-check THREADS=8`` after
                                   the rebuild: abstract equal to release
                                   1.1's (outline, 1,769 pins, layers), six
@@ -62,8 +64,10 @@ The flow stamps each stage with its thread count, so make redid the layout
 from global placement with four threads, and deleted the routed files under
 the running release check. Both were stopped at 23:09. The layout was rebuilt
 with ``THREADS=8`` (``make handoff gds THREADS=8 PNR_CPUS=0-7``), and the
-release run repeated on it. Every later make in the clone names the
-release's thread count.
+release run repeated on it (23:13 to 23:43 UTC): SIGNOFF PASS, 29
+checks passed, the record 20 of 20. The routed DEF and final netlist of the
+rebuild are byte for byte those of the first build. Every later make in the
+clone names the release's thread count.
 
 Layout
 ------

@@ -53,7 +53,8 @@ are estimates.
 
 ## State
 
-Release 1.3 is commit 75efd6d with the documents that follow it
+Release 1.3 is commit 7e9c2e9 (the layout's inputs are those of 75efd6d) with
+the documents that follow it
 (`doc/release-1.3.rst`). Its RTL is release 1.2's patched RTL, with
 `CTRL.WALK_CACHE_OFF` written in it, and it is laid out again from synthesis
 on release 1.1's floorplan with the flow of release 1.1 unchanged. From a
@@ -62,8 +63,12 @@ the functional and scan-shift modes at SS, TT and FF, with extracted
 parasitics and 5% OCV; the project's own checks passed, the final netlist
 was proved equal to the RTL with scan held off, and the hand-off package
 passed `make handoff-check` with its abstract equal to release 1.1's. The
-release run `signoff run signoff/smmu_write.toml --release`
-was started in that clone but stopped, because a later `make handoff-check` at another thread count rebuilt the layout under it (run 31); it is being run again on the restored layout, and until it passes the release bars are not shown as met. `signoff/pending` is empty.
+release run `signoff run signoff/smmu_write.toml --release`, in the same
+clone after the record was committed (7e9c2e9), gave SIGNOFF PASS with 29
+checks passed, the lock and the record among them (run 31). A first release
+run was stopped when a hand-off check at another thread count rebuilt the
+layout under it; the layout was rebuilt byte for byte and the run repeated.
+`signoff/pending` is empty.
 
 The bench now checks scan shift entered in the middle of traffic, errors of
 three or more bits in the data buffer, and every macro's enables against the
