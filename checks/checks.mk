@@ -32,7 +32,7 @@ check-scan: $(SCAN_NETLIST)
 		--chains $(SCAN_CHAINS) --ring-chains $(SCAN_RING_CHAINS) --kit-verilog $(KIT_VERILOG) --models $(CHECK_MODELS) \
 		--out $(CHECKS_DIR)/scan
 
-# every own check, a failure passing only while signoff/pending lists it
+# every own check, a failure passing only while checks/pending lists it
 OWN_CHECKS := four_state_sim slvt_share scan_shift_sim
 
 checks:

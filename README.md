@@ -68,7 +68,7 @@ clone after the record was committed (7e9c2e9), gave SIGNOFF PASS with 29
 checks passed, the lock and the record among them (run 31). A first release
 run was stopped when a hand-off check at another thread count rebuilt the
 layout under it; the layout was rebuilt byte for byte and the run repeated.
-`signoff/pending` is empty.
+The sign-off open items stand in `tb/pending`, which is locked with the bench, and the project's own in `checks/pending`.
 
 The bench now checks scan shift entered in the middle of traffic, errors of
 three or more bits in the data buffer, and every macro's enables against the
