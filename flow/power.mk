@@ -9,7 +9,7 @@ POWER_THREADS := 4
 POWER_CORNERS := typical slow fast
 POWER_PLUSARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 POWER_SCOPE = $(BENCH_TOP)/dut
-POWER_BENCH = tb/smmu_write_tb.sv
+POWER_BENCH = tb/smmu_write_tb.sv tb/macro_pin_check.sv
 POWER_MODELS := tb/macros/macro_bench.sv $(foreach macro,$(PNR_MACROS),tb/macros/$(macro).sv) \
 	$(sort $(wildcard tb/cells/*.sv))
 POWER_ACTIVITY := $(POWER_DIR)/netlist/workload.saif
