@@ -90,6 +90,13 @@ data is valid only in the cycle after the read, because any later access
 reloads the output. Both facts shape the design. Fills merge what they keep,
 and every consumer of read data either uses it at once or registers it.
 
+Each macro's clock is gated with its own enable (section Macro enables), so a
+macro sees a clock edge only when it is accessed, and its outputs hold the
+last read's data until its next access. The RTL may rely on the read data
+only in the cycle after the read. What the outputs show in any other cycle
+is undefined, and no logic may use it, even where it happens to be the last
+read's data.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 12 52
@@ -131,7 +138,11 @@ A register-file read of the row written in the same cycle returns undefined
 data, so the counter logic bypasses the written value instead of reading
 it. The kit ships no usable model of fakeram7_64x256 or
 fakeregfile_64x64, so the testbench uses our own models, which drive a
-changing pattern on the outputs in every cycle except the one after a read.
+changing pattern on the outputs after every clock edge that is not a read.
+Behind the clock gate such an edge comes only with the macro's next access,
+so the last read data now stays on the outputs until then. A consumer that
+took read data a cycle or more late would see the right data in most cases,
+and the pattern no longer shows it.
 
 Macro enables
 -------------
@@ -196,6 +207,17 @@ deciding value arrives too late for the enable:
   when the walk starts at level 2, and while ``CTRL.WALK_CACHE_OFF`` is 1,
   when no probe can hit. Neither case needs it, and both could be gated off
   in a later RTL release.
+
+Each wrapper (``sram_*``) gates its macro's clock through the project's
+clock-gate wrapper, enabled by the macro's enable after ``test_mode`` is
+masked. A register file has a gate on each of its two clocks, each enabled by
+that port's enable. A macro's clock pin therefore toggles only in the cycles
+that the table allows. The gates' test enable is tied low, so in test mode
+they stay closed and the macros take no part in scan. We gate the clock
+because the kit's views charge 1.345 pJ at every clock edge, whatever the
+enable, which made the SRAM clock pins 25.8 mW of the block's 48.8 mW in the
+power analysis of release 1.2 (an estimate). A compiled SRAM that gates its
+own array on the enable would save less than these views suggest.
 
 The reset is the one time that a macro is enabled with no traffic at all.
 While ``rst_core_n`` is low, the TLB engine is held at the start of its clear
@@ -547,12 +569,18 @@ Full scan uses SDFH flops, swapped in after the floorplan and stitched by
 location after the first global placement. There are 16 chains on
 ``clk_core`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``clk_ring``
 (bit 16). No chain mixes the two clocks, so no lockup latches are needed. In
-test mode the macros' chip enables are held off, and the clock gates pass the
-clock through their test enable, which is ``scan_en``.
+test mode the macros' chip enables are held off and their clock gates stay
+closed, while the registers' clock gates pass the clock through their test
+enable, which is ``scan_en``.
 
 Clock gates sit on the wide data registers: the pairing register, the held
 half row, the decode output, the W output bank entries, the AW queue entries
-and the tracker payload.
+and the tracker payload. Registers that rarely change have gates too: the
+valid bits of the context and walk caches, the TLB's replacement bits, the
+sync unit's message queue and its four table entries, and the tracker
+responses. Each of these gates is enabled in the cycles in which its
+register is written, and while ``rst_core_n`` is low where the register has a
+reset.
 
 Protocol model
 ==============
@@ -1212,6 +1240,40 @@ built with a 30 ps skew bound, and the east strip, where every egress
 register sits, is treated as one group. ``clk_ring`` drives about 200 flops in
 the ring node region.
 
+The macros are clocked ahead of the registers around them, because every
+macro input needs 50 ps of hold (section Hold at the macros). The tree
+builder balances a macro's clock pin by the clock-tree delay in its view,
+which the kit's views leave out, so the tree is built on copies of the views
+that give each clock pin a lead. A lead of 60 ps, with the pin on the tree
+directly, left no hold buffer at a macro input and came out as 24 to 42 ps at
+FF. Each macro pin now sits behind its clock gate, which adds the gate's
+delay to the pin's clock. The wrappers instantiate the same small gate
+(ICGx1) as every other clock gate, and into a 25 fF clock pin it would take
+about 170 ps at SS, with a 330 ps slew. The floorplan script therefore sizes
+every gate that drives a macro clock pin up to ICGx8DC, which takes about
+50 ps at SS and 25 ps at FF, with a slew of about 60 ps at SS. The tree is
+built with each macro pin in its gate's place on the clock net, and its lead
+raised by the gate's delay at SS. Once the tree stands, each gate is put back
+between the tree and its pin. The gate's clock input then leads the
+registers by the old lead plus the gate's delay, and the macro pin by the old
+lead.
+
+A register that takes an input port through buffers alone misses hold at FF
+by 36 ps on average before repair (run 28), because its data count from the
+mean clock arrival with no common clock path, and such registers took 3,500
+of release 1.2's 4,452 hold buffers. After the tree is built, every
+``clk_core`` register whose data or scan input is driven from an input port
+through buffers alone moves from its leaf net to the net that drives its leaf
+buffer, one level up the tree. It is then clocked earlier by the leaf stage's
+delay, about 20 ps at FF and 35 ps at SS (estimates). Sign-off holds the
+registers on port paths within 62.5 ps of the mean arrival at every corner,
+and the lead grows towards SS, so one level is as far as we go. The lead
+comes off the setup budget of the input paths, which have hundreds of ps to
+spare (section Port budgets), and off the hold of the paths out of these
+registers. Where such a path reaches the next register through wires and
+buffers alone, as from the W input register into the pairing register, that
+register now needs the hold buffers instead, so the run record counts both.
+
 Spare cells
 ===========
 
@@ -1853,6 +1915,14 @@ next-beat registers directly, through a tree of three levels (about 340 ps of
 the 398). Through the clock gates it has room to spare, but the gate's clock
 arrives ahead of the leaf flops' by the gated subtree's latency (about 60 ps,
 estimate), and that lead comes off the budget.
+
+Each macro's clock gate leads the registers by the macro's lead plus the
+gate's delay, about 110 ps at SS, and its enable must be set up a further
+60 ps before that (the ICG's setup at SS). An enable therefore has
+(1,250 - 40 - 110 - 60) / 1.05 = 990 ps from the clock, about 890 ps of logic
+and wire after the register that launches it. Before the gates the macro's
+own enable pin had (1,250 - 40 - 60 - 55) / 1.05 = 1,043 ps, so the gates
+cost the enables about 50 ps.
 
 Banning the AND-OR and OR-AND gates with a three-input group deepens the
 52-bit tag compare and the 64-bit counter compare by about one level each.
