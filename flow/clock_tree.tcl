@@ -9,13 +9,14 @@ set results $::env(PNR_RESULTS)
 # the kit's views leave out, so the tree is built on copies that give each
 # clock pin its lead (ps). Later stages and sign-off time the kit's views.
 # 60 ps is the least lead that left no hold buffer at an SRAM pin in run 19,
-# and it comes out as 24 to 42 ps at FF.
+# with the pin on the tree. Each pin now sits behind its clock gate, whose
+# delay at SS (about 50 ps) is added here.
 set sram_leads {
-  fakeram7_64x256 {clk 60}
-  fakeram_256x128 {clk 60}
-  fakeram7_256x256 {clk 60}
-  fakeram_256x64 {clk 60}
-  fakeregfile_64x64 {wclk 60 rclk 60}
+  fakeram7_64x256 {clk 110}
+  fakeram_256x128 {clk 110}
+  fakeram7_256x256 {clk 110}
+  fakeram_256x64 {clk 110}
+  fakeregfile_64x64 {wclk 110 rclk 110}
 }
 set lead_dir $results/sram_lead
 file mkdir $lead_dir
@@ -69,11 +70,176 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
+# Macro clock gates
+# The tree builder would take a macro's gate for a register and give the pin
+# behind it no lead. Each macro pin stands in its gate's place on the clock
+# net while the tree is built, and the gate goes back between them after.
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $sram_leads [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin [dict keys [dict get $sram_leads [[$inst getMaster] getName]]] {
+    set iterm [$inst findITerm $pin]
+    set gated_net [$iterm getNet]
+    set gate ""
+    foreach driver [$gated_net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "clock tree: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    [$gate findITerm CLK] disconnect
+    $iterm disconnect
+    $iterm connect $clock_net
+    lappend macro_gates [list $iterm $gate $gated_net]
+  }
+}
+puts "clock tree: [llength $macro_gates] macro clock pins stand in for their gates"
+
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -max_slew 50 \
   -max_skew 30
+
+foreach entry $macro_gates {
+  lassign $entry iterm gate gated_net
+  set tree_net [$iterm getNet]
+  $iterm disconnect
+  [$gate findITerm CLK] connect $tree_net
+  $iterm connect $gated_net
+}
+
+# Port registers one level up
+# A register that takes an input port through buffers alone misses hold at
+# FF by about 36 ps before repair, since its data count from the mean clock
+# arrival. Each such register is clocked one tree level early: its leaf
+# buffer (or a copy of it, where the leaf also clocks other registers) is
+# driven from the net above its parent buffer. A register behind a clock gate
+# leads with its gate, if port registers are most of the gate's load.
+# Sign-off's port-skew window of 62.5 ps allows no second level at SS.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_tree_buffer {inst} {
+  expr {$inst ne "" && [string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc is_register {inst} {
+  expr {[string match DFF* [[$inst getMaster] getName]] || [string match SDF* [[$inst getMaster] getName]]}
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# registers whose data input an input port reaches through buffers alone
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_register $inst] && $pin eq "D"} {
+        dict set port_registers [$inst getName] $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && ![is_tree_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+
+# registers below each clock driver
+proc clocked_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      lappend found $inst
+    } elseif {[is_tree_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      lappend found {*}[clocked_registers [[$inst findITerm [expr {[is_tree_buffer $inst] ? "Y" : "GCLK"}]] getNet]]
+    }
+  }
+  return $found
+}
+
+# a leaf buffer leads by its parent's stage; a gate leads by its own parent's
+set leaders [dict create]
+dict for {name register} $port_registers {
+  set driver [net_driver [[$register findITerm CLK] getNet]]
+  while {[is_tree_buffer $driver] && ![is_tree_buffer [net_driver [[clock_input $driver] getNet]]]
+         && [string match ICG* [[[net_driver [[clock_input $driver] getNet]] getMaster] getName]]} {
+    set driver [net_driver [[clock_input $driver] getNet]]
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  dict lappend leaders [$driver getName] $register
+}
+
+set lifted 0
+set copied 0
+set led 0
+set skipped 0
+dict for {name registers} $leaders {
+  set driver [$block findInst $name]
+  set parent [net_driver [[clock_input $driver] getNet]]
+  if {![is_tree_buffer $parent]} {
+    incr skipped [llength $registers]
+    continue
+  }
+  set above [[clock_input $parent] getNet]
+  set below [clocked_registers [[$driver findITerm [expr {[is_tree_buffer $driver] ? "Y" : "GCLK"}]] getNet]]
+  set share [expr {double([llength $registers]) / [llength $below]}]
+  if {$share >= 0.999 || ([string match ICG* [[$driver getMaster] getName]] && $share >= 0.75)} {
+    [clock_input $driver] disconnect
+    [clock_input $driver] connect $above
+    incr lifted
+    incr led [llength $below]
+  } elseif {[is_tree_buffer $driver]} {
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_port_$copied]
+    set copy_net [odb::dbNet_create $block clknet_port_$copied]
+    $copy_net setSigType CLOCK
+    lassign [$driver getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $above
+    [$copy findITerm Y] connect $copy_net
+    foreach register $registers {
+      [$register findITerm CLK] disconnect
+      [$register findITerm CLK] connect $copy_net
+    }
+    incr copied
+    incr led [llength $registers]
+  } else {
+    incr skipped [llength $registers]
+  }
+}
+puts "clock tree: [dict size $port_registers] port registers, $led registers one level up ($lifted drivers lifted, $copied leaf copies), $skipped left"
 
 # Scan chains in clock order
 # Chains were stitched by location before the tree existed, so neighbours in

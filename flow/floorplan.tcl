@@ -29,8 +29,32 @@ proc signal_pin_y {master} {
   error "floorplan: macro [$master getName] has no signal pin on M4"
 }
 
-# inventory of cells, macros and ports for the geometry script
 set block [ord::get_db_block]
+
+# Macro clock gates
+# The wrappers gate each macro's clock with the small ICGx1 of every clock
+# gate, which into a macro's 25 fF clock pin takes about 170 ps at SS with a
+# 330 ps slew. Every gate that drives a macro clock pin is sized up.
+set macro_gates 0
+set large_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster $large_gate
+      incr macro_gates
+      break
+    }
+  }
+}
+puts "floorplan: $macro_gates macro clock gates sized to [$large_gate getName]"
+if {$macro_gates != 12} {
+  error "floorplan: $macro_gates clock gates drive macro clock pins, where the ten macros have 12"
+}
+
+# inventory of cells, macros and ports for the geometry script
 set cell_area 0.0
 set inventory [open $results/floorplan_inventory.txt w]
 foreach inst [$block getInsts] {
