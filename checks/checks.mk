@@ -4,7 +4,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_MODELS := $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
 KIT_VERILOG := $(KIT)/verilog/stdcell
 
-.PHONY: check-four-state check-slvt check-scan checks checks-eco check-banned-eco
+.PHONY: check-four-state check-slvt check-scan check-hold-buffers checks checks-eco check-banned-eco
 
 # RTL, then the routed netlist
 FOUR_STATE_RTL ?= $(RTL_FILES)
@@ -32,8 +32,15 @@ check-scan: $(SCAN_NETLIST)
 		--chains $(SCAN_CHAINS) --ring-chains $(SCAN_RING_CHAINS) --kit-verilog $(KIT_VERILOG) --models $(CHECK_MODELS) \
 		--out $(CHECKS_DIR)/scan
 
+# hold buffers of the routed layout against the release's ceiling
+HOLD_BUFFER_DESIGN ?= $(ROUTED_DEF)
+HOLD_BUFFER_MAX := 3000
+
+check-hold-buffers: $(HOLD_BUFFER_DESIGN)
+	python3 checks/hold_buffers.py $(HOLD_BUFFER_DESIGN) --max $(HOLD_BUFFER_MAX)
+
 # every own check, a failure passing only while checks/pending lists it
-OWN_CHECKS := four_state_sim slvt_share scan_shift_sim
+OWN_CHECKS := four_state_sim slvt_share scan_shift_sim hold_buffers
 
 checks:
 	@status=0; for key in $(OWN_CHECKS); do \
@@ -43,7 +50,7 @@ checks:
 # the same on a metal-only change's layout and its patched RTL
 ifneq ($(ECO_NAME),)
 ECO_CHECK_SETTINGS = FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_NETLIST=$(ECO_NETLIST) \
-	SLVT_DESIGN=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST)
+	SLVT_DESIGN=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST) HOLD_BUFFER_DESIGN=$(ECO_DEF)
 
 checks-eco: $(ECO_COPY)/applied.txt
 	@status=0; for key in $(OWN_CHECKS); do \

@@ -17,6 +17,7 @@ case $key in
   four_state_sim) target=check-four-state ;;
   slvt_share) target=check-slvt ;;
   scan_shift_sim) target=check-scan ;;
+  hold_buffers) target=check-hold-buffers ;;
   *)
     echo "$key: FAIL, no such check of the project" >&2
     exit 1
