@@ -17,3 +17,12 @@ max = 16
 figure = "bench_walk_reads_cache_off"
 min = 72
 max = 72
+
+# power and area of release 1.4, against 88.6 mW and 11,557.8 um2 of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 72
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11300
