@@ -76,7 +76,7 @@ $(POWER_DIR)/power.rst: $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(c
 		$(POWER_DIR)/table.sha
 	python3 flow/power_table.py --dir $(POWER_DIR) --activity $(POWER_ACTIVITY) --netlist-log $(POWER_DIR)/netlist/run.log \
 		--rtl-log $(POWER_DIR)/rtl/counts.log --spares $(SPARE_PLAN) --signoff-csv runs/signoff.csv \
-		--signoff-name $(TOP) --limits signoff/$(TOP).limits.toml \
+		--signoff-name $(TOP) --limits signoff/$(TOP).limits.toml --period-ns $(BENCH_PERIOD_NS) \
 		$(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@ > $(POWER_DIR)/power_table.log \
 		|| { tail -5 $(POWER_DIR)/power_table.log; rm -f $@; exit 1; }
 	@tail -1 $(POWER_DIR)/power_table.log

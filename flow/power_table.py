@@ -334,14 +334,18 @@ def build(arguments):
     macro_pins = len(sinks) - len(register_sinks)
 
     # macros
-    cycles = max(port["cycles"] for ports in macro_counts.values() for port in ports.values())
+    # A gated macro clock has edges only when enabled, so core cycles come from
+    # the window and every cycle without an access is idle.
+    cycles = round(duration_ns / arguments.period_ns)
+    if any(port["cycles"] > cycles for ports in macro_counts.values() for port in ports.values()):
+        raise ReportError("a macro clock has more edges than the %d core cycles of the window" % cycles)
     macro_rows = []
     gating_saving = 0.0
     for name, label in MACRO_LABELS.items():
         ports = macro_counts[name]
         reads = sum(port["reads"] for port in ports.values())
         writes = sum(port["writes"] for port in ports.values())
-        idle = sum(port["idle"] for port in ports.values()) / len(ports)
+        idle = sum(cycles - port["reads"] - port["writes"] for port in ports.values()) / len(ports)
         use = read_use["DB" if label.startswith("DB") else label]
         internal, switching, leakage, whole = powers["typical"][name]
         saving = clock_pins[name][0] * sum(port["idle"] / port["cycles"] for port in ports.values()) / len(ports)
@@ -471,7 +475,7 @@ def write(result, out):
         rst_table(["SRAM", "master", "reads/cycle", "writes/cycle", "idle cycles", "unused reads", "internal",
                    "switching", "leakage", "total", "idle clock"], result["macro_rows"]),
         "",
-        "Idle clock: clock-pin power on cycles with the enable low, %s mW in all. Reads of the RTL run: %s."
+        "Idle clock: clock-pin power on clock edges with the enable low, %s mW in all. Reads of the RTL run: %s."
         % (mw(result["gating_saving"]), ", ".join("%s %d, %d unused, %d half" % (name, use["reads"], use["unused"],
                                                                                use["half"])
                                                   for name, use in result["read_use"].items())),
@@ -515,6 +519,7 @@ def main():
     parser.add_argument("--signoff-name", required=True)
     parser.add_argument("--limits", required=True, help="the specification's limits, for the macro power")
     parser.add_argument("--reference", help="sign-off's instance table, to compare by class")
+    parser.add_argument("--period-ns", type=float, required=True, help="core clock period of the run")
     parser.add_argument("--min-share", type=float, default=0.95, help="least share of pins with activity")
     parser.add_argument("--gates", type=int, default=10)
     parser.add_argument("--candidates", type=int, default=10)
