@@ -2,6 +2,7 @@
 """Power of the routed layout by class, from the router's reports and the workload's runs."""
 
 import argparse
+import math
 import re
 import sys
 import tomllib
@@ -336,7 +337,7 @@ def build(arguments):
     # macros
     # A gated macro clock has edges only when enabled, so core cycles come from
     # the window and every cycle without an access is idle.
-    cycles = round(duration_ns / arguments.period_ns)
+    cycles = math.ceil(duration_ns / arguments.period_ns)
     if any(port["cycles"] > cycles for ports in macro_counts.values() for port in ports.values()):
         raise ReportError("a macro clock has more edges than the %d core cycles of the window" % cycles)
     macro_rows = []
