@@ -85,7 +85,8 @@ SRAMs, clock gates and synchronizers are used only through their wrappers
 Memories
 --------
 
-None of the macros has a write mask, so every write replaces a whole row. Read
+Only the register files have a write mask, and the counter logic ties it
+high, so every write replaces a whole row. Read
 data is valid only in the cycle after the read, because any later access
 reloads the output. Both facts shape the design. Fills merge what they keep,
 and every consumer of read data either uses it at once or registers it.
@@ -579,8 +580,10 @@ and the tracker payload. Registers that rarely change have gates too: the
 valid bits of the context and walk caches, the TLB's replacement bits, the
 sync unit's message queue and its four table entries, and the tracker
 responses. Each of these gates is enabled in the cycles in which its
-register is written, and while ``rst_core_n`` is low where the register has a
-reset.
+register is written, and where the register has a reset, in every cycle of
+that reset. The gate's reset term is the same signal as the register's own
+reset (``rst_core_n`` as the unit receives it), so even a one-cycle reset
+reaches the register.
 
 Protocol model
 ==============
@@ -1234,9 +1237,10 @@ Clock tree
 The ``clk_core`` tree starts at the middle of the south edge and reaches
 about 15,000 flops and the ten macros across 140 x 280 um. The port budgets
 count from the mean clock arrival at the registers, so insertion delay costs
-them nothing, but the registers on port paths must stay within the sign-off
-skew window (5% of the period or 30 ps at ASAP7). The tree is therefore
-built with a 30 ps skew bound, and the east strip, where every egress
+them nothing, but the registers on port paths must stay within 62.5 ps (5% of
+the period) of the mean arrival over all of the clock's registers, at every
+corner. The tree is built with a 30 ps skew bound, which leaves room for the
+port registers' lead below, and the east strip, where every egress
 register sits, is treated as one group. ``clk_ring`` drives about 200 flops in
 the ring node region.
 
@@ -1260,19 +1264,28 @@ lead.
 
 A register that takes an input port through buffers alone misses hold at FF
 by 36 ps on average before repair (run 28), because its data count from the
-mean clock arrival with no common clock path, and such registers took 3,500
-of release 1.2's 4,452 hold buffers. After the tree is built, every
-``clk_core`` register whose data or scan input is driven from an input port
-through buffers alone moves from its leaf net to the net that drives its leaf
-buffer, one level up the tree. It is then clocked earlier by the leaf stage's
-delay, about 20 ps at FF and 35 ps at SS (estimates). Sign-off holds the
-registers on port paths within 62.5 ps of the mean arrival at every corner,
-and the lead grows towards SS, so one level is as far as we go. The lead
-comes off the setup budget of the input paths, which have hundreds of ps to
-spare (section Port budgets), and off the hold of the paths out of these
-registers. Where such a path reaches the next register through wires and
-buffers alone, as from the W input register into the pairing register, that
-register now needs the hold buffers instead, so the run record counts both.
+mean clock arrival with no common clock path, and such registers took 3,540
+of release 1.3's 4,667 hold buffers. After the tree is built, each register
+whose data input an input port reaches through buffers alone is clocked one
+tree level early. Its leaf buffer is driven from the net above its parent
+buffer, so the parent nets keep their load. Where the leaf also clocks other
+registers, a copy of the leaf buffer at the same place takes the port
+registers. A register behind a clock gate leads with its gate, which moves up
+a level if port registers are at least three quarters of its load, since the
+gate cannot be passed. Scan inputs do not count, because a chain head's data
+input comes from logic and would only lose setup.
+
+The lead is the delay of one stage of the tree, and varies with the branch.
+In run 33 it was 5 to 25 ps at FF and 8 to 48 ps at SS, and the port
+registers stayed within 49.8 ps of the mean at SS. A second level for the
+groups that led by under 25 ps at SS put a register of ``egr_b`` 77.4 ps
+from the mean, so one level is as far as we go. The lead comes off the setup
+budget of the input paths, which have hundreds of ps to spare (section Port
+budgets), and off the hold of the paths out of these registers. The W input
+register's odd beat reaches the write-data inputs of DB0 to DB4 through wires
+alone, so those inputs lose the W register's lead from their hold, against
+the macros' own lead of 43 to 52 ps at FF. In run 33 they needed no hold
+buffer, and the run record counts the buffers by endpoint.
 
 Spare cells
 ===========
@@ -1918,11 +1931,16 @@ estimate), and that lead comes off the budget.
 
 Each macro's clock gate leads the registers by the macro's lead plus the
 gate's delay, about 110 ps at SS, and its enable must be set up a further
-60 ps before that (the ICG's setup at SS). An enable therefore has
-(1,250 - 40 - 110 - 60) / 1.05 = 990 ps from the clock, about 890 ps of logic
-and wire after the register that launches it. Before the gates the macro's
-own enable pin had (1,250 - 40 - 60 - 55) / 1.05 = 1,043 ps, so the gates
-cost the enables about 50 ps.
+120 ps before that (ICGx8DC's setup at SS is 114 to 131 ps). An enable
+therefore has (1,250 - 40 - 110 - 120) / 1.05 = 933 ps from the clock, about
+830 ps of logic and wire after the register that launches it. Before the
+gates the macro's own enable pin had (1,250 - 40 - 60 - 55) / 1.05 =
+1,043 ps, so the gates cost the enables about 110 ps. One enable starts at a
+macro: a TLB sweep step writes only if the set read in the cycle before holds
+an entry to clear, so the TLB's read data (out at about 180 ps, the gate's
+lead and the macro's 240 ps) must pass the compare of both ways and the step
+logic, about 590 ps with OCV, by 1,250 - 40 - 110 - 120 = 980 ps. That
+leaves about 200 ps.
 
 Banning the AND-OR and OR-AND gates with a three-input group deepens the
 52-bit tag compare and the 64-bit counter compare by about one level each.
@@ -1933,11 +1951,11 @@ Hold at the macros
 
 Every macro input needs 50 ps of hold at every corner (55 ps with the 10%
 derate), and the restricted library keeps no hold cell, only BUFx2 and larger.
-The macros have 2,094 input pins, of which 2,084 are not clocks (5 x 265 + 267
-+ 139 + 75 + 2 x 144). At FF a flop beside the macro delivers its data about
+The macros have 2,094 input pins (5 x 265 + 267 + 139 + 75 + 2 x 144), of
+which 2,082 are not clocks. At FF a flop beside the macro delivers its data about
 40 ps after the clock (SDFHx1 clock-to-output, early derate), against 55 + 8 =
 63 ps needed, so a short path lacks about 23 ps. A BUFx2 gives about 18 ps at
-FF, so each such input needs one or two buffers, which makes 2,084 to 4,168
+FF, so each such input needs one or two buffers, which makes 2,082 to 4,164
 cells, or 150 to 300 um2 at 0.073 um2 each (an estimate, since the 50 ps comes
 from the macros' typical view). The count after the clock tree goes into the
 run record.
