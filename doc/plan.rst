@@ -317,18 +317,65 @@ and rewritten with its partner later, so that no beat waits for a partner
 while the ingress is idle.
 
 A row write has priority over a read, and a row is read whenever no write is
-due. A read delivers both beats at once. One is decoded at once and the other
-is held in a clock-gated 640-bit register and decoded in the next cycle, so
-one read in two cycles gives one beat a cycle. The decoder corrects single
+due. A read delivers both beats at once. The first is registered for the
+decoder and the second in a clock-gated 640-bit register, which passes it to
+the decoder a cycle later, so one read in two cycles gives one beat a cycle. The decoder corrects single
 errors and flags double errors. A beat with an uncorrectable codeword is sent
 with all strobes low and its write is answered SLVERR.
 
 The data buffer sends each write's beats only after T3 has issued its write
 command (beats, drop flag and tracker index), in T3 order. Decoded beats are
-registered and sent east to the W output bank (``WBANK_DEPTH`` entries),
-which returns a credit for each beat it passes on. The bank must cover the
-credit round trip across the block, which takes seven cycles, so it needs at
-least seven entries for one beat a cycle (with six the rate falls to 0.75).
+registered and sent east to the W output bank (``WBANK_DEPTH``, seven
+entries), which returns a credit for every beat it loads into the W output
+register. The read side starts with one credit per entry. A read waits for two
+credits even when its row gives only one beat, so the macro enable never
+depends on the beat count, and it takes one credit for each beat it gives.
+With ``egr_wready`` high, the credits of a two-beat read issued in cycle 0
+travel as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Event
+   * - 0
+     - ``read_issue`` with ``credits`` at two or more. DB0 to DB4 read the
+       row, and ``credits`` drops by two at the clock edge
+   * - 1
+     - the row is on the macro outputs. The first beat is loaded into
+       ``decode_beat`` and the second into ``held_beat``, and ``read_hold``
+       blocks a read in this cycle
+   * - 2
+     - first beat decoded into the output register (``wb_valid``), second
+       beat moved into ``decode_beat``
+   * - 3
+     - first beat crosses to the east edge and is written into a bank entry,
+       second beat decoded into the output register
+   * - 4
+     - ``bank_pop`` loads the first beat into the W output register and sets
+       ``credit_q``. The second beat is written into the bank
+   * - 5
+     - first beat on the pins, ``wb_credit`` adds one to ``credits``. The
+       second beat is popped and sets ``credit_q``
+   * - 6
+     - the first credit can be spent, and the second is added to ``credits``
+   * - 7
+     - both credits of the cycle 0 read can be spent
+
+A credit is therefore away for six cycles, and the second credit of a row for
+seven, because it is taken with the first a cycle before its beat is decoded.
+The round trip of a row's credits is seven cycles. At one beat a cycle a read
+issues every second cycle. When the read of cycle 6 issues, the reads of
+cycles 2 and 4 hold four credits and the read of cycle 0 still holds one, so
+seven entries leave exactly the two credits that it needs, and the bank has
+seven. With six entries that read finds one credit. At full rate the ingress
+writes a row in every cycle between reads, and a row write goes before a
+read, so the read waits until cycle 8 and every third read loses two cycles.
+The rate falls to six beats in eight cycles (0.75), or six in seven while the
+buffer drains with no row writes. Back-pressure on ``egr_wready`` only keeps
+credits away longer. The bank cannot overflow, because every beat holds a
+credit from the cycle its row is read until it leaves the bank.
 
 The egress pins
 ---------------
@@ -336,15 +383,14 @@ The egress pins
 Every egress output comes straight from a flop at the east edge. The output
 registers for AW and W are loaded whenever they are empty or their ready is
 high, and ``egr_awready`` and ``egr_wready`` drive those load enables
-directly. A next-beat register (and a next-address register) beside the
-output flops supplies the value to load, and is refilled from the W output
-bank (or AW queue) in the same cycle. The pins stay flop-driven, and the
-handshake is legal AXI, because a beat that is accepted is replaced in the
-same cycle and one that is not accepted stays on the pins.
+directly. They load from the head of the W output bank (or the AW queue)
+through a mux. The pins stay flop-driven, and the handshake is legal AXI,
+because a beat that is accepted is replaced in the same cycle and one that
+is not accepted stays on the pins.
 
-The output and next registers sit behind clock gates whose enables are the
-load conditions, so each ready pin drives a few gate enables, the bank
-pointer and the credit flop instead of about 1,160 mux selects. The buffers
+The output registers sit behind clock gates whose enables are the load
+conditions, so each ready pin drives a few gate enables, the bank pointer
+and the credit flop instead of about 1,160 mux selects. The buffers
 from the pin to those loads run along the east strip. ``egr_bready`` comes
 from a flop, and ``egr_bvalid``, ``egr_bid`` and ``egr_bresp`` go only into
 flops.
