@@ -46,7 +46,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # gain it). A zero latency makes ports count from the edge at the registers.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -tries 4 -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/smmu_write.v
