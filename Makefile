@@ -72,10 +72,28 @@ include tools/tools.mk
 # unit-level macro enable checks that sign-off's bench may not hold. The flow
 # stops on an unconstrained endpoint, an illegal macro
 # or an unjoined supply.
-ci: test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
-	$(MAKE) bench
-	$(MAKE) place check-floorplan check-banned-placed equiv-place
+#
+# The tests, the sign-off checks of the RTL, the project's bench and the flow
+# through placement share no files, so they run side by side, and -k lets each
+# finish and report whatever another does. Most of the time goes to
+# compiling the benches, one large file each on a single core, so four jobs
+# keep the cores busy without crowding the threads of the flow.
+CI_JOBS := 4
+CI_SIGNOFF_DIR := $(BUILD)/signoff/ci
+
+.PHONY: ci-function ci-bench ci-layout
+
+ci:
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test ci-function ci-bench ci-layout
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
+
+ci-bench: $(addprefix bench-,$(BENCH_RUNS))
+
+# The checks of the placed design read its files, so they wait for placement.
+ci-layout: place
+	$(MAKE) --no-print-directory check-floorplan check-banned-placed equiv-place
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 clean:

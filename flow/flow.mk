@@ -386,6 +386,18 @@ handoff-timing: $(HANDOFF_SLACKS)
 		$(foreach corner,slow fast,--corner $(corner) $(HANDOFF_CHECK_DIR)/slack_committed_$(corner).txt \
 		$(HANDOFF_CHECK_DIR)/slack_package_$(corner).txt)
 
+# The bench's runs from random values in every register and memory, on the
+# binary of make bench. Their logs go to a folder of their own, and -o keeps
+# the sub-make from building the binary again for that folder.
+BENCH_RANDOM_DIR := $(BUILD)/bench_random
+
+.PHONY: bench-random
+bench-random:
+	$(MAKE) --no-print-directory bench-build
+	@mkdir -p $(BENCH_RANDOM_DIR)
+	$(MAKE) -k --no-print-directory -o $(BENCH_BINARY) BENCH_BINARY=$(BENCH_BINARY) BENCH_DIR=$(BENCH_RANDOM_DIR) \
+		BENCH_RUN_FLAGS=+verilator+rand+reset+2 $(addprefix bench-,$(BENCH_RUNS))
+
 # Sign-off of the routed block, then the project's own checks and proofs.
 # Each runs whatever the others report, and any failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A metal-only change, when
@@ -397,6 +409,7 @@ signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff 
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory bench ack-order-proof mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory bench-random || status=1; \
 	$(if $(ECO_NAME),$(MAKE) --no-print-directory signoff-eco || status=1;) exit $$status
 
 # Metal-only change on the routed layout (see eco/eco.mk)
