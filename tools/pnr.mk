@@ -63,5 +63,6 @@ define pnr_run_with
 endef
 
 # Hold repair that keeps nothing in hand at ends meeting its margin, for the
-# hold trials of flow/area.mk
+# hold trials of flow/area.mk and, from release 1.4, for the repair stage
 PNR_HOLD_NO_RESERVE := -hold_missed_only
+PNR_HOLD_REPAIR := $(PNR_HOLD_NO_RESERVE)
