@@ -91,6 +91,11 @@ foreach inst [$block getInsts] {
     if {$gate eq ""} {
       error "clock tree: [$inst getName]/$pin is not driven by a clock gate"
     }
+    # The gate goes to its pin, so that its output keeps the pin's slew; the
+    # placer had left one 120 um from its register file.
+    set box [$iterm getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
     set clock_net [[$gate findITerm CLK] getNet]
     [$gate findITerm CLK] disconnect
     $iterm disconnect
@@ -114,14 +119,17 @@ foreach entry $macro_gates {
   $iterm connect $gated_net
 }
 
-# Port registers one level up
+# Port registers ahead of the mean
 # A register that takes an input port through buffers alone misses hold at
 # FF by about 36 ps before repair, since its data count from the mean clock
-# arrival. Each such register is clocked one tree level early: its leaf
-# buffer (or a copy of it, where the leaf also clocks other registers) is
-# driven from the net above its parent buffer. A register behind a clock gate
-# leads with its gate, if port registers are most of the gate's load.
-# Sign-off's port-skew window of 62.5 ps allows no second level at SS.
+# arrival. Each such register is clocked early: its leaf buffer (or a copy of
+# it, where the leaf also clocks other registers) is driven from a net higher
+# up its branch. A register behind a clock gate leads with its gate, if port
+# registers are most of the gate's load. The net is the highest one that
+# keeps the group's lead at SS within 40 ps on the placement's wires, since
+# sign-off's port-skew window is 62.5 ps and routing moves arrivals by up to
+# 15 ps. One fixed level gave leads of 2 to 25 ps at FF, as the branches'
+# depths differ.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -201,33 +209,105 @@ dict for {name register} $port_registers {
   dict lappend leaders [$driver getName] $register
 }
 
+# arrivals at SS on the placement's wires, the mean or the earliest
+proc arrival {pins {kind mean}} {
+  set sum 0.0
+  set earliest ""
+  set count 0
+  foreach pin $pins {
+    set object [get_pins [string map {\[ \\[ \] \\]} $pin]]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $object}
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set middle [expr {($early + $late) / 2}]
+      set sum [expr {$sum + $middle}]
+      if {$earliest eq "" || $middle < $earliest} {
+        set earliest $middle
+      }
+      incr count
+    }
+  }
+  if {$count != [llength $pins]} {
+    error "clock tree: arrival found at $count of [llength $pins] clock pins"
+  }
+  return [expr {$kind eq "earliest" ? $earliest : $sum / $count}]
+}
+
+# The highest net up the branch above a clock driver that keeps the earliest
+# of its port registers within the lead limit, or "" if the next is too far.
+proc highest_net {driver pins} {
+  set own [arrival $pins earliest]
+  set start [arrival [list [pin_name [clock_input $driver]]]]
+  set chosen ""
+  set net [[clock_input $driver] getNet]
+  while {[is_tree_buffer [net_driver $net]]} {
+    set parent [net_driver $net]
+    set net [[clock_input $parent] getNet]
+    set lead [expr {$::mean - ($own - $start + [arrival [list [pin_name [clock_input $parent]]]])}]
+    if {$lead > $::lead_limit} {
+      break
+    }
+    set chosen [list $net $lead]
+  }
+  return $chosen
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+set sample {}
+set index 0
+foreach inst [$block getInsts] {
+  if {[is_register $inst] && [incr index] % 16 == 0} {
+    lappend sample "[$inst getName]/CLK"
+  }
+}
+set mean [arrival $sample]
+set lead_limit 40.0
+
 set lifted 0
 set copied 0
 set led 0
 set skipped 0
 dict for {name registers} $leaders {
   set driver [$block findInst $name]
-  set parent [net_driver [[clock_input $driver] getNet]]
-  if {![is_tree_buffer $parent]} {
+  set below [clocked_registers [[$driver findITerm [expr {[is_tree_buffer $driver] ? "Y" : "GCLK"}]] getNet]]
+  set share [expr {double([llength $registers]) / [llength $below]}]
+  set whole [expr {$share >= 0.999 || ([string match ICG* [[$driver getMaster] getName]] && $share >= 0.75)}]
+  if {!$whole && ![is_tree_buffer $driver]} {
     incr skipped [llength $registers]
     continue
   }
-  set above [[clock_input $parent] getNet]
-  set below [clocked_registers [[$driver findITerm [expr {[is_tree_buffer $driver] ? "Y" : "GCLK"}]] getNet]]
-  set share [expr {double([llength $registers]) / [llength $below]}]
-  if {$share >= 0.999 || ([string match ICG* [[$driver getMaster] getName]] && $share >= 0.75)} {
+
+  set pins {}
+  foreach register $registers {
+    lappend pins "[$register getName]/CLK"
+  }
+  set own [arrival $pins earliest]
+  set found [highest_net $driver $pins]
+  if {$found eq ""} {
+    incr skipped [llength $registers]
+    puts [format "clock tree: %s stays, %.1f ps ahead at SS" $name [expr {$mean - $own}]]
+    continue
+  }
+  lassign $found chosen chosen_lead
+
+  if {$whole} {
     [clock_input $driver] disconnect
-    [clock_input $driver] connect $above
+    [clock_input $driver] connect $chosen
     incr lifted
     incr led [llength $below]
-  } elseif {[is_tree_buffer $driver]} {
+  } else {
     set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_port_$copied]
     set copy_net [odb::dbNet_create $block clknet_port_$copied]
     $copy_net setSigType CLOCK
     lassign [$driver getLocation] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect $above
+    [$copy findITerm A] connect $chosen
     [$copy findITerm Y] connect $copy_net
     foreach register $registers {
       [$register findITerm CLK] disconnect
@@ -235,11 +315,39 @@ dict for {name registers} $leaders {
     }
     incr copied
     incr led [llength $registers]
-  } else {
-    incr skipped [llength $registers]
   }
+  puts [format "clock tree: %s with %d port registers from %.1f to %.1f ps ahead at SS (earliest, predicted)" $name \
+    [llength $registers] [expr {$mean - $own}] $chosen_lead]
 }
-puts "clock tree: [dict size $port_registers] port registers, $led registers one level up ($lifted drivers lifted, $copied leaf copies), $skipped left"
+
+# A gate whose branch below holds port registers for the most part climbs
+# too, since its leaves cannot pass it.
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set below [clocked_registers [[$gate findITerm GCLK] getNet]]
+  set pins {}
+  foreach register $below {
+    if {[dict exists $port_registers [$register getName]]} {
+      lappend pins "[$register getName]/CLK"
+    }
+  }
+  if {[llength $below] == 0 || [llength $pins] < 0.75 * [llength $below]} {
+    continue
+  }
+  set found [highest_net $gate $pins]
+  if {$found eq ""} {
+    continue
+  }
+  lassign $found chosen chosen_lead
+  [clock_input $gate] disconnect
+  [clock_input $gate] connect $chosen
+  incr lifted
+  puts [format "clock tree: gate %s with %d port registers up to %.1f ps ahead at SS (earliest, predicted)" \
+    [$gate getName] [llength $pins] $chosen_lead]
+}
+puts "clock tree: [dict size $port_registers] port registers, $led registers moved up ($lifted drivers lifted, $copied leaf copies), $skipped left, register mean [format %.1f $mean] ps at SS"
 
 # Scan chains in clock order
 # Chains were stitched by location before the tree existed, so neighbours in

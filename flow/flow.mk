@@ -29,7 +29,7 @@ PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PN
 	LIB_FILES="$(PNR_LIB_FILES)" FAST_LIB_FILES="$(PNR_FAST_LIB_FILES)" \
 	TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIB_FILES)" NETLIST=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS) \
-	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR)"
 
 # The hand-off package is built from the routed layout. With a metal-only
 # change named (ECO_NAME), it is built from the change's layout instead.
@@ -139,7 +139,7 @@ $(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
 	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
 
 $(PNR_DIR)/8_repair.sha: $(PNR_DIR)/7_cts.sha FORCE
-	$(call content_stamp,flow/repair_timing.tcl flow/scenes.tcl $<)
+	$(call content_stamp,flow/repair_timing.tcl flow/scenes.tcl $<,$(PNR_HOLD_REPAIR))
 
 $(PNR_DIR)/9_global_route.sha: $(PNR_DIR)/8_repair.sha FORCE
 	$(call content_stamp,flow/global_route.tcl flow/scenes.tcl $<)

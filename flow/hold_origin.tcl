@@ -87,7 +87,8 @@ lassign [hold_buffers] setup_count setup_area
 
 # the change of each case
 set margin 4
-set options {}
+# the repair stage's own options, then the case's
+set options $::env(HOLD_REPAIR_OPTIONS)
 set spare_state 0
 set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_256x256 */fakeram_256x64 */fakeregfile_64x64}]
 switch -- $case {
@@ -112,7 +113,7 @@ switch -- $case {
     if {$::env(HOLD_OPTIONS) eq ""} {
       error "hold origin: no_reserve needs the router's option in HOLD_OPTIONS"
     }
-    lappend options {*}$::env(HOLD_OPTIONS)
+    set options [lsort -unique [concat $options $::env(HOLD_OPTIONS)]]
   }
   no_uncertainty {
     foreach mode {func shift} {

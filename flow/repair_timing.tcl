@@ -29,8 +29,12 @@ free_test_mode
 repair_design -slew_margin 10
 read_constraints
 repair_timing -setup -setup_margin 10
+# The repair would also buffer ends that meet the margin, to keep slack in
+# hand for the wires to come: 750 of release 1.3's 4,667 hold buffers. The
+# make include passes the router's option that ends it, and the repair
+# after global routing mends what the wires then break.
 mark_spare_flops 0
-repair_timing -hold -hold_margin 4 -max_buffer_percent 25
+repair_timing -hold -hold_margin 4 -max_buffer_percent 25 {*}$::env(HOLD_REPAIR_OPTIONS)
 mark_spare_flops 1
 
 detailed_placement
