@@ -639,3 +639,111 @@ bench or script read. W1 to W9 are what that read found.
        gate-level run takes every bench test of release 1.1, unchanged, on
        the change's netlist with the bit at 0.
      - checks on the change's layout; sign-off gatesim (run 26)
+
+Review of release 1.4
+=====================
+
+Release 1.4 gates every SRAM's clock with the macro's enable, gates a few
+rarely changing registers, sizes the macros' gates up and clocks the
+registers that take an input port one tree level early. The changed plan
+(sections Memories, Macro enables, Test modes, Clock tree and Timing
+budgets) was read against the requirements and the kit's views alone, with
+no RTL, bench, script or run. G1 to G10 are what that read found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The enable budget at a macro's gate used 60 ps of setup, where
+       ICGx8DC needs 114 to 131 ps at SS. The enables keep about 830 ps
+       after their register, not 890, and the TLB sweep write's enable,
+       which starts at the TLB's own read data, was not budgeted.
+     - major
+     - The plan gives the budget with the gate's setup (933 ps from the
+       clock, a cost of about 110 ps) and adds the sweep enable (about
+       200 ps left).
+     - sign-off setup at SS in func mode (run 33)
+   * - G2
+     - The W input register's odd beat reaches 576 write-data inputs of
+       DB0 to DB4 through wires alone, so its lead comes off their hold,
+       which the plan put at the macros' lead less 23 ps at FF.
+     - major
+     - None in the design. The W input register leads by 5 to 9 ps at FF,
+       against the macros' 43 to 52 ps, and no SRAM input has a hold
+       buffer. The plan states the case.
+     - run 33 (hold buffers by endpoint, clock arrivals at FF)
+   * - G3
+     - The plan gave the port-skew window both as 30 ps and as 62.5 ps, and
+       a fixed leaf delay of 35 ps at SS, where the kit's leaf buffers give
+       up to 77 ps.
+     - major
+     - The plan states the window once (62.5 ps of the mean over all the
+       clock's registers) and gives the measured lead, 5 to 25 ps at FF and
+       8 to 48 ps at SS. A second level was tried and dropped for breaking
+       the window.
+     - run 33 (clock report at SS, TT and FF); sign-off clocks check
+   * - G4
+     - Moving a leaf's registers onto its parent net adds about 25 fF
+       there, which breaks the 60 ps clock slew at a BUFx4 parent and
+       delays the parent's other leaves.
+     - major
+     - The registers stay on their leaf. The leaf buffer (or a copy of it)
+       is driven from the net above its parent, which adds one buffer
+       input there.
+     - run 33 (worst clock slew 49.6 ps at TT, at a macro pin); sign-off
+       clocks and electrical checks
+   * - G5
+     - Behind a gate the models' outputs keep the last read data, and a
+       register file's read clock has no idle edge at all, so a consumer
+       that took read data a cycle late would pass the bench.
+     - major
+     - None in this release, because the bench is locked. The consumers'
+       RTL is release 1.3's, whose bench showed the pattern on every idle
+       edge. The weakness is listed in the README.
+     - not covered in this release
+   * - G6
+     - The wrappers drive the chip enable and the gate from one signal, and
+       the gated registers keep their load enables, so a mutant that opens
+       a gate always, or holds a chip enable high, changes nothing a test
+       can see.
+     - major
+     - None. Such a mutant is functionally equal to the design, and one
+       that the draws leave alive is listed with its reason.
+     - sign-off mutant draws (run 35)
+   * - G7
+     - A gate whose reset term came from another reset signal than its
+       register's would miss a one-cycle reset.
+     - minor
+     - The gate's reset term is the register's own reset signal
+       (``rst_core_n`` as the unit receives it), which the plan now says.
+     - equivalence of the final netlist to the RTL; bench run core_reset
+   * - G8
+     - The TLB's replacement bits change on every hit, so the reviewer
+       judged their gate not worth its power.
+     - minor
+     - None. One gate serves all 256 bits and is enabled on 17.9% of the
+       cycles of the workload.
+     - run 33 (power table)
+   * - G9
+     - The heads of the scan chains qualified by their scan input, so their
+       data inputs lost setup for nothing.
+     - minor
+     - Only data inputs count. 861 registers lead, and no chain head.
+     - run 33
+   * - G10
+     - The gate's delay was made up at SS, but a macro whose lead was 24 ps
+       at FF could keep too little for hold there.
+     - minor
+     - None needed. The macros lead the register mean by 24 to 53 ps at FF
+       (24 at CNT0's read clock), and no SRAM input has a hold buffer.
+     - run 33 (clock report); sign-off hold at FF
+
+The read also found that the register files have a write mask, which the
+counter logic ties high, and that the macros have 2,082 inputs that are not
+clocks, not 2,084. The plan is corrected.
