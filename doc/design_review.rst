@@ -715,7 +715,7 @@ no RTL, bench, script or run. G1 to G10 are what that read found.
      - major
      - None. Such a mutant is functionally equal to the design, and one
        that the draws leave alive is listed with its reason.
-     - sign-off mutant draws (run 35)
+     - sign-off mutant draws (run 34)
    * - G7
      - A gate whose reset term came from another reset signal than its
        register's would miss a one-cycle reset.
