@@ -51,6 +51,14 @@ check-banned: lib
 check-banned-placed: lib
 	python3 checks/banned_cells.py --lib-dir $(LIB_DIR) $(SYNTH_NETLIST) $(PLACED_NETLIST)
 
+# Every signal of the RTL is declared and every port connected: an implicit
+# net or an open port is an error.
+LINT_MODELS := $(sort $(wildcard tb/cells/*.sv)) $(sort $(wildcard tb/macros/*.sv))
+
+lint:
+	verilator --lint-only -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wwarn-IMPLICIT -Wwarn-PINMISSING --top-module $(TOP) \
+		$(RTL_FILES) $(LINT_MODELS)
+
 # The project's own tests
 test: lib
 	python3 -m unittest discover -s tests -p 'test_*.py'
@@ -84,7 +92,7 @@ CI_SIGNOFF_DIR := $(BUILD)/signoff/ci
 .PHONY: ci-function ci-bench ci-layout
 
 ci:
-	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test ci-function ci-bench ci-layout
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test lint ci-function ci-bench ci-layout
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
