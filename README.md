@@ -11,93 +11,108 @@ is acknowledged once every write translated before it has completed. Registers
 sit on a ring at 200 MHz. The block is closed on ASAP7 at 800 MHz with a
 restricted cell list, about 50,000 cells and ten SRAM macros, placed flat.
 
-![Routed layout of smmu_write, release 1.3 (run 31)](doc/images/layout_small.png)
+![Routed layout of smmu_write, release 1.4 (run 34)](doc/images/layout_small.png)
 
 A larger picture of the routed layout is in `doc/images/layout.png`, and the
 cells' placement density in `doc/images/density.png`, both drawn from the
-routed DEF of run 31 by `make doc/images/layout.png doc/images/density.png`.
+routed DEF of run 34 by `make doc/images/layout.png doc/images/density.png`.
 
 ## Targets and results
 
-Figures are those of release 1.3 from run 31 (`runs/31_release.rst`), the
-release run from a fresh clone of 75efd6d, except where another source is
-named. `doc/release-1.3.rst` sets them beside release 1.2's. The block is one
+Figures are those of release 1.4 from run 34 (`runs/34_release.rst`), the
+release run from a fresh clone of 5211b4c, except where another source is
+named. `doc/release-1.4.rst` sets them beside release 1.3's. The block is one
 flat level, so its sign-off timing is the flat timing. SRAM timing and power
 rest on the kit's typical-only SRAM views, so figures that touch the SRAMs
 are estimates.
 
 | Target | Required | Measured |
 |---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +56.6 ps slack (func; release 1.2 +47.2 ps) |
-| Hold, 8 ps uncertainty, every corner | met | +2.3 ps slack at FF (func and shift; release 1.2 +5.8 ps) |
-| Ring clock 200 MHz, scan shift 100 MHz | met | 5 ns met in func; shift setup slack 4.10 ns, `scan_en` timed |
-| Port budgets (egress 812 ps, read master and invalidation 560 ps, ingress 500 ps, ring 2.5 ns) | met from the mean clock arrival | met; port registers within 10.6 ps of the mean at SS (limit 62.5 ps) |
-| SLVT share of instances | at most 28% | pass (project check); 919 SLVT cells of 66,783 placed (1.4%, `make area-report`) |
-| Outline | 2:1 at 53% starting utilization, at most 42,520 um2 | die 145.728 x 291.60 um (42,494 um2), 53.4%, release 1.1's |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns | +60.1 ps slack (func; release 1.3 +56.6 ps) |
+| Hold, 8 ps uncertainty, every corner | met | +3.8 ps slack at FF (func and shift; release 1.3 +2.3 ps) |
+| Ring clock 200 MHz, scan shift 100 MHz | met | 5 ns met in func; shift setup slack 4.05 ns, `scan_en` timed |
+| Port budgets (egress 812 ps, read master and invalidation 560 ps, ingress 500 ps, ring 2.5 ns) | met from the mean clock arrival | met; port registers within 41.6 ps of the mean at SS (limit 62.5 ps), led on purpose to save hold buffers |
+| SLVT share of instances | at most 28% | pass (project check) |
+| Outline | 2:1 at 53% starting utilization, at most 42,520 um2 | die 145.728 x 291.60 um (42,494 um2), release 1.1's |
 | Orientations at the top level | R0, MX, MY and R180 | abstract equal to release 1.1's (outline, 1,769 pins, layers; `make handoff-check`), whose read-back of eight copies passed in runs 21 and 23 |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply straps on M8 and M9 |
-| Static IR drop, 4 mW in each macro | 3% per rail (the block's share 2%) | 1.68% VDD, 1.34% VSS |
-| Cells | about 50,000 | 51,433 logic cells at `TRACKER_DEPTH` = 48 (51,598 with buffers and ties), and 768 spares in 64 groups |
+| Static IR drop, 4 mW in each macro | 3% per rail (the block's share 2%) | 1.02% VDD, 0.83% VSS |
+| Cells | about 50,000 | 50,456 logic cells at `TRACKER_DEPTH` = 48, and 768 spares in 64 groups |
 | Spare cells | 1 to 2% of the logic, denser in control | 768 (1.5%), all free: NAND2 128, NOR2 128, INV 128, AOI21 64, OAI21 64, XOR2 64, BUFx2 64, BUFx4 64, scan flip-flops 64 |
 | Walk reads of the fixed sequence of misses, `CTRL.WALK_CACHE_OFF` at 0 / 1 | 16 / 72 | 16 / 72 (bench run walk_cache) |
-| TLB-hit throughput | at least 0.99 beats a cycle | 1.00 (bench run workload) |
+| TLB-hit throughput | at least 0.99 beats a cycle | 1.00 (bench run workload), with the W output bank at seven entries |
 | Sync acknowledge after the last B | at most 6 cycles | 4 cycles (bench run sync) |
 | Sync counter update | one cycle, with bypass | back-to-back completions and issues of one slot in bench run sync; counts carried across every bit in bench run counts |
-| DRC | no class beyond a stock block's | 0 markers judged; 73,096 markers in rules that stock blocks also break |
+| DRC | no class beyond a stock block's | 0 markers judged; 74,344 markers in rules that stock blocks also break |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) |
 | Line and branch coverage | at least 90% | 99.7% and 99.7% |
-| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 in the default draw (run 31); 27 and 19 at `--seed 2`, 29 and 18 at `--seed 3`, 30 and 18 at `--seed 4` (run 30) |
-| Power at 800 MHz, bench workload | | 88.6 mW, of which 67.9 mW in the macros (40 mW of it the limits' 4 mW a macro); 48.8 mW by the flow's own analysis, by class in `runs/31_release.rst` |
+| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 in the default draw; 27 and 19 at `--seed 2`, 28 and 18 at `--seed 3`, 30 and 18 at `--seed 4` (run 34) |
+| Power at 800 MHz, bench workload (goal of release 1.4: at most 72 mW) | | 68.6 mW (release 1.3 88.6 mW), of which 40 mW is the limits' 4 mW a macro; 28.8 mW by the flow's own analysis, of which 11.6 mW in the SRAMs (estimate) |
+| Standard-cell area (goal of release 1.4: at most 11,300 um2) | | 11,052.3 um2 (release 1.3 11,557.8 um2) |
+| Hold buffers (project's ceiling of release 1.4: 3,000) | 2,000 to 4,000 (review finding R21) | 1,900 (release 1.3 4,667) |
 | Global-route overflow at detailed routing | none | 0 |
-| Hold buffers | 2,000 to 4,000 (review finding R21) | 4,667 (release 1.2 4,452) |
 
 ## State
 
-Release 1.3 is commit 7e9c2e9 (the layout's inputs are those of 75efd6d) with
-the documents that follow it
-(`doc/release-1.3.rst`). Its RTL is release 1.2's patched RTL, with
-`CTRL.WALK_CACHE_OFF` written in it, and it is laid out again from synthesis
-on release 1.1's floorplan with the flow of release 1.1 unchanged. From a
-fresh clone with an empty build folder, `make signoff` gave SIGNOFF PASS in
-the functional and scan-shift modes at SS, TT and FF, with extracted
-parasitics and 5% OCV; the project's own checks passed, the final netlist
-was proved equal to the RTL with scan held off, and the hand-off package
-passed `make handoff-check` with its abstract equal to release 1.1's. The
-release run `signoff run signoff/smmu_write.toml --release`, in the same
-clone after the record was committed (7e9c2e9), gave SIGNOFF PASS with 29
-checks passed, the lock and the record among them (run 31). A first release
-run was stopped when a hand-off check at another thread count rebuilt the
-layout under it; the layout was rebuilt byte for byte and the run repeated.
-The sign-off open items stand in `tb/pending`, which is locked with the bench, and the project's own in `checks/pending`.
+Release 1.4 has the function, outline and pins of release 1.3 and draws
+less power in less area. Each SRAM's clock is gated with the macro's own
+enable in its wrapper, rarely changing registers have clock gates, the W
+output bank has seven entries, the clock tree keeps the macros' lead with
+the gates in their clocks and clocks the registers that take an input port
+ahead of the mean, hold repair keeps no reserve at ends that already meet
+its margin, and synthesis keeps the best of four draws. The SRAM saving
+rests on the kit's views, which charge every clock edge whatever the
+enable, and is an estimate: a compiled SRAM that gates its own array would
+save less. The change to the plan was read by a reviewer with no part in it
+(findings G1 to G10 in `doc/design_review.rst`).
 
-The bench now checks scan shift entered in the middle of traffic, errors of
-three or more bits in the data buffer, and every macro's enables against the
-events that the specification allows (run 30). Each new check failed on a
-broken copy of the RTL before it passed on the real one. `make
-mutant-proofs` proves three survivors of the draws equal to the RTL.
+From a fresh clone of 5211b4c with an empty build folder, `make signoff`
+gave SIGNOFF PASS with the lock (limits and bench) judged, in the functional
+and scan-shift modes at SS, TT and FF with extracted parasitics and 5% OCV,
+and both goals met. The project's own checks passed, the final netlist was
+proved equal to the RTL with scan held off, and the bench passed from a
+random start (run 34). A first clone had passed sign-off but failed the
+project's scan shift check, which found the TLB's new gate cut off from
+`scan_en`; the RTL was fixed and the release built again.
 
-The RTL is frozen at commit 575f746. After the freeze an RTL change needs a
-reason from a report, a review finding or a failing test.
+The RTL is frozen at 7c6b4cf. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
 
-Earlier releases stay buildable from their commits: release 1.2 is a3531ba
-(`doc/release-1.2.rst`, run 27; its change was a metal-only edit of
-release 1.1's layout with its patches in `eco/walk_cache_off/`, and its own
+Sign-off's open items stand in `tb/pending`, which is locked with the bench,
+and the project's own in `checks/pending`, which is empty.
+
+Release 1.3 stays buildable from its commit, 7e9c2e9 (`doc/release-1.3.rst`,
+run 31), and the earlier releases from theirs: release 1.2 is a3531ba
+(`doc/release-1.2.rst`, run 27; its change was a metal-only edit of release
+1.1's layout with its patches in `eco/walk_cache_off/`, and its own
 configuration `signoff/smmu_write_eco1.toml`), release 1.1 is 688abce
 (`doc/release-1.1.rst`, run 23) and release 1.0 is 325e202
-(`doc/release-1.0.rst`, run 16). To build one, clone the project, check out
-the commit with an empty `build/`, and run `make signoff THREADS=8`, which at
-a3531ba builds and signs off both release 1.1's layout and release 1.2's
-change. Clone it into a folder that is not beside the project: the locked
-RTL is now release 1.3's, so sign-off's lock check fails on the older RTL
-where it applies, and outside the project it is not applicable, as in the
-release runs of those releases. Each release's README gives its own
-figures.
+(`doc/release-1.0.rst`, run 16). To build one, clone the project into a
+folder that is not beside it, check out the commit with an empty `build/`,
+and run `make signoff THREADS=8`. Outside the project the lock is not
+applicable; beside it, the lock check fails, since the locked bench and
+limits are this release's. Each release's README gives its own figures.
 
 These are open or rest on assumptions:
 
 - The SRAMs have typical-only timing views (derated by 10% on delay and on
   their hold checks), so the figures of paths, power and drop that touch them
   are estimates.
+- Behind its gate a macro's outputs keep the last read's data, and a
+  register file's read clock has no idle edge, so the locked bench can no
+  longer show a consumer that takes read data a cycle late (review finding
+  G5). The consumers' RTL is release 1.3's, whose bench showed the changing
+  pattern on every idle edge.
+- A macro's chip enable and its gate take the same signal, and the gated
+  registers keep their load enables, so a mutant that widens either is equal
+  to the design (finding G6); the seed-3 draw has one such survivor. The
+  seed-2 draw's survivor at `sram_tlb_256x256.sv:29` writes a reserved bit of
+  the TLB word, which nothing reads.
+- The port registers lead the mean by up to 41.6 ps at SS against the 62.5 ps
+  window, and a development layout reached 52.0 ps, so a change to the tree
+  has about 10 ps of room there. The hold buffer count moved between 1,900
+  and 3,388 over this release's layouts, with the tree that each got; hold
+  is met by 3.8 ps at FF.
 - The IR drop assumes the top level's bumps as 16 um pads in a checkerboard of
   VDD and VSS, rows 50 um apart. Eighteen alignments were run (run 21), not a
   full sweep, and neither bump resistance nor dynamic drop is modelled.
@@ -105,30 +120,15 @@ These are open or rest on assumptions:
 - The die is 145.728 um wide for the track and strap grids (review finding
   P13), as the outline comment of the specification's limits states. The
   die-area goal, which sign-off judges, is met.
-- Hold buffers are 4,667, above the 2,000 to 4,000 that the review's finding
-  R21 expected; hold is met at every corner, by 2.3 ps at FF. `make
-  hold-origin` traces 3,540 of them to registers that take an input port
-  (2,392 behind `ing_wdata` alone), 622 to scan inputs and 393 to SRAM
-  inputs.
-- Every mutant draw run meets the bars (run 30). Of the survivors that a test
-  could reach, the seed-2 draw's `sram_cnt_64x64.sv:17` adds issue-count
-  reads in scan shift only, which the shift windows of the core_reset run
-  did not meet in that simulation, and `smmu_translate.sv:505` (seed 3) and
-  `smmu_ring.sv:177` (seed 4) change only timing or outcomes that the
-  specification leaves free. The seeded draws ran on the bench of 273b412,
-  before a fix to the ecc run's flip lookup that does not change a run from
-  a zero start.
 - The survivor of the seed-3 draw at `count_compare.sv:20` is proved equal
   only under an assumption on its inputs, which rests on reasoning, and the
-  survivor of the seed-4 draw at `smmu_tlb.sv:152` is reasoning only, since
+  survivor of the seed-4 draw at `smmu_tlb.sv:163` is reasoning only, since
   its proof ran out of time (run 30).
 - Four mutants survive the default draw, and none can be killed by a test:
   two change only the order of acknowledges due together, which the
   specification leaves free (proved with `make ack-order-proof`), and the
   ring's settle counter and the TLB's new-frame flag are equivalent
-  (`doc/plan.rst`, Testbench). The acknowledge proof of run 17 did not leave
-  the counter reads free as it meant to; since run 30 it does, and it still
-  proves.
+  (`doc/plan.rst`, Testbench).
 - The unit-level macro checks run only in the project's build of the bench
   (`make bench`), since sign-off's bench may not look inside the block; on
   netlists and mutants only the rules that the ports show apply.
@@ -138,20 +138,21 @@ These are open or rest on assumptions:
 - The read-back abuts copies only north edge to north edge: the west, east
   and south edges carry pins, so side by side the copies stand in columns
   with channels between them (review finding P1).
-- Sign-off's own RTL check compares 717 of 54,781 points by random cycles;
+- Sign-off's own RTL check compares 721 of 53,054 points by random cycles;
   the project's equivalence step proves the final netlist in full with scan
   off.
-- Logic cells are 2.9% above the aim of 50,000; the rise of run 10 is a
-  remapping by synthesis, not logic (`runs/10_cell_count.rst`).
 
 The project's own checks, run by `make signoff` after the sign-off command,
 cover what the command does not measure: a scan shift through all 17 chains,
 a four-state run in which no control output is unknown after reset, the SLVT
-share, the floorplan and scan targets of the placed and routed design, the
+share, the hold buffers against the release's ceiling of 3,000, the
+floorplan and scan targets of the placed and routed design, the
 banned cells in every stage's netlist and in the GDS, the port registers'
 clock arrival at every corner, the equivalence of the final netlist, the
-project's bench build with the unit-level macro checks, and the proofs of
-the acknowledge order and of the mutant survivors. Their tests, each seen to
+project's bench build with the unit-level macro checks, the bench again from
+random values in every register and memory, and the proofs of the
+acknowledge order and of the mutant survivors. `make lint` fails on an
+implicit net or an open port in the RTL. Their tests, each seen to
 fail on a bad input, run in `make test`.
 
 ## Layout of the repository
@@ -159,14 +160,14 @@ fail on a bad input, run in `make test`.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, with SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | the self-checking testbench, the macro enable checks, the four-state test, macro and clock-gate models |
+| `tb/` | the self-checking testbench, the macro enable checks, the four-state test, macro and clock-gate models, and sign-off's list of open items (`pending`); locked with the specification's limits |
 | `model/` | the Python reference model and the Murphi protocol models (`make model`) |
 | `formal/` | the proof of the sync acknowledges on `smmu_sync` (`make ack-order-proof`) and the proofs of mutant survivors (`make mutant-proofs`) |
 | `doc/` | the specification (`plan.rst`), the port and register interface, the review table, integration notes and the release notes |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | the restricted-library script, floorplan, power grid, scan, placement, clock tree, routing, metal-only change and hand-off stages |
-| `checks/` | the project's own checks: banned cells, floorplan, four-state, SLVT share, scan shift, the abstract against release 1.1's |
-| `signoff/` | the sign-off configuration, its shared settings, the locked limits, the bump feed points and the list of open items (`pending`) |
+| `checks/` | the project's own checks: banned cells, floorplan, four-state, SLVT share, scan shift, hold buffers, the abstract against release 1.1's, and their list of open items (`pending`) |
+| `signoff/` | the sign-off configuration with the release's goals, its shared settings, the locked limits and the bump feed points |
 | `eco/` | the make rules of a metal-only change, used when one is named (`ECO_NAME`) |
 | `runs/` | the table of layout runs, a record of each run that decided something, and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools, with their versions |
@@ -178,15 +179,18 @@ The test command, which CI runs on a clean clone through `.ci/run`, is
 
     make ci
 
-It runs the project's tests and the model's tests, the sign-off command's
-bench, coverage and mutant checks, the project's build of the bench with the
-unit-level macro checks, the flow through placement with the floorplan,
-banned-cell and equivalence checks, and the early sign-off of the placed
-design. On a clean clone of 7e9c2e9 with an empty home folder it passed in
-30 minutes, on a machine busy with the release run of run 31 and its checks.
-That is over the aim of 20 minutes; the second build of the bench, which
-the unit-level macro checks need, is new in this release and the largest
-addition.
+It runs the project's tests and the model's tests, the RTL lint, the
+sign-off command's bench, coverage and mutant checks, the project's build of
+the bench with the unit-level macro checks, the flow through placement with
+the floorplan, banned-cell and equivalence checks, and the early sign-off of
+the placed design. These groups share no files and run side by side (`make
+-k -j 4`), so a failing group fails CI after the others finish. From an empty
+build folder they took 19.1 minutes on this machine against 31.5 one after
+another; sign-off's compile of its mutant bench, about 16 minutes on one
+core, sets the time.
+
+Every make in one build folder must use the same `THREADS` (8 for the
+releases), since the stage stamps include it.
 
 `make signoff` rebuilds every result from a clean checkout to GDS, builds
 the hand-off package in `build/handoff/` (RTL, constraints of both modes with
