@@ -1312,26 +1312,33 @@ A register that takes an input port through buffers alone misses hold at FF
 by 36 ps on average before repair (run 28), because its data count from the
 mean clock arrival with no common clock path, and such registers took 3,540
 of release 1.3's 4,667 hold buffers. After the tree is built, each register
-whose data input an input port reaches through buffers alone is clocked one
-tree level early. Its leaf buffer is driven from the net above its parent
-buffer, so the parent nets keep their load. Where the leaf also clocks other
+whose data input an input port reaches through buffers alone is clocked
+ahead of the mean. Its leaf buffer is driven from a net higher up its
+branch, so the parent nets keep their load. Where the leaf also clocks other
 registers, a copy of the leaf buffer at the same place takes the port
-registers. A register behind a clock gate leads with its gate, which moves up
-a level if port registers are at least three quarters of its load, since the
-gate cannot be passed. Scan inputs do not count, because a chain head's data
-input comes from logic and would only lose setup.
+registers. A register behind a clock gate climbs only as far as its gate's
+output, since the gate cannot be passed, and the gate itself climbs if port
+registers are at least three quarters of its load. Scan inputs do not count,
+because a chain head's data input comes from logic and would only lose
+setup.
 
-The lead is the delay of one stage of the tree, and varies with the branch.
-In run 33 it was 5 to 25 ps at FF and 8 to 48 ps at SS, and the port
-registers stayed within 49.8 ps of the mean at SS. A second level for the
-groups that led by under 25 ps at SS put a register of ``egr_b`` 77.4 ps
-from the mean, so one level is as far as we go. The lead comes off the setup
-budget of the input paths, which have hundreds of ps to spare (section Port
-budgets), and off the hold of the paths out of these registers. The W input
-register's odd beat reaches the write-data inputs of DB0 to DB4 through wires
-alone, so those inputs lose the W register's lead from their hold, against
-the macros' own lead of 43 to 52 ps at FF. In run 33 they needed no hold
-buffer, and the run record counts the buffers by endpoint.
+How far a group climbs is measured, not fixed, because the branches differ in
+depth: one fixed level gave leads of 2 to 25 ps at FF. The clock-tree stage
+times the tree on the placement's wires and takes, for each group, the
+highest net that keeps the earliest of its registers within 40 ps of the
+mean at SS. Sign-off holds the registers on port paths within 62.5 ps of the
+mean at every corner, and routing moved arrivals by up to 15 ps, which sets
+the 40 ps. In release 1.4 (run 34) the port registers are within 41.6 ps of
+the mean at SS, 31.2 ps at TT and 25.8 ps at FF. A fixed second level had put
+a register of ``egr_b`` 77.4 ps from the mean (run 33).
+
+The lead comes off the setup budget of the input paths, which have hundreds
+of ps to spare (section Port budgets), and off the hold of the paths out of
+these registers. The W input register's odd beat reaches the write-data
+inputs of DB0 to DB4 through wires alone, so those inputs lose the W
+register's lead from their hold, against the macros' own lead of about 40 to
+50 ps at FF. In release 1.4 they needed no hold buffer, and the run records
+count the buffers by endpoint.
 
 Spare cells
 ===========
