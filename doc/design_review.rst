@@ -674,20 +674,22 @@ no RTL, bench, script or run. G1 to G10 are what that read found.
        DB0 to DB4 through wires alone, so its lead comes off their hold,
        which the plan put at the macros' lead less 23 ps at FF.
      - major
-     - None in the design. The W input register leads by 5 to 9 ps at FF,
-       against the macros' 43 to 52 ps, and no SRAM input has a hold
-       buffer. The plan states the case.
-     - run 33 (hold buffers by endpoint, clock arrivals at FF)
+     - None in the design. The macros lead the register mean by 37 to
+       53 ps at FF, and no SRAM input had a hold buffer in any layout of
+       this release. The plan states the case.
+     - runs 33 and 34 (hold buffers by endpoint, clock arrivals at FF)
    * - G3
      - The plan gave the port-skew window both as 30 ps and as 62.5 ps, and
        a fixed leaf delay of 35 ps at SS, where the kit's leaf buffers give
        up to 77 ps.
      - major
      - The plan states the window once (62.5 ps of the mean over all the
-       clock's registers) and gives the measured lead, 5 to 25 ps at FF and
-       8 to 48 ps at SS. A second level was tried and dropped for breaking
-       the window.
-     - run 33 (clock report at SS, TT and FF); sign-off clocks check
+       clock's registers). Each group climbs only as far as keeps its
+       earliest register within 40 ps of the mean at SS, measured on the
+       tree. A fixed second level was tried and dropped for breaking the
+       window.
+     - runs 33 and 34 (41.6 / 31.2 / 25.8 ps at SS / TT / FF); sign-off
+       clocks check
    * - G4
      - Moving a leaf's registers onto its parent net adds about 25 fF
        there, which breaks the 60 ps clock slew at a BUFx4 parent and
@@ -696,8 +698,8 @@ no RTL, bench, script or run. G1 to G10 are what that read found.
      - The registers stay on their leaf. The leaf buffer (or a copy of it)
        is driven from the net above its parent, which adds one buffer
        input there.
-     - run 33 (worst clock slew 49.6 ps at TT, at a macro pin); sign-off
-       clocks and electrical checks
+     - run 34 (worst clock slew 39.0 ps at TT); sign-off clocks and
+       electrical checks
    * - G5
      - Behind a gate the models' outputs keep the last read data, and a
        register file's read clock has no idle edge at all, so a consumer
@@ -740,9 +742,10 @@ no RTL, bench, script or run. G1 to G10 are what that read found.
      - The gate's delay was made up at SS, but a macro whose lead was 24 ps
        at FF could keep too little for hold there.
      - minor
-     - None needed. The macros lead the register mean by 24 to 53 ps at FF
-       (24 at CNT0's read clock), and no SRAM input has a hold buffer.
-     - run 33 (clock report); sign-off hold at FF
+     - None needed. The macros lead the register mean by 37 to 53 ps at FF
+       in the release's layout (24 to 53 ps in the first trial), and no SRAM
+       input has a hold buffer.
+     - runs 33 and 34 (clock report); sign-off hold at FF
 
 The read also found that the register files have a write mask, which the
 counter logic ties high, and that the macros have 2,082 inputs that are not

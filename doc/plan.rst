@@ -1336,8 +1336,8 @@ The lead comes off the setup budget of the input paths, which have hundreds
 of ps to spare (section Port budgets), and off the hold of the paths out of
 these registers. The W input register's odd beat reaches the write-data
 inputs of DB0 to DB4 through wires alone, so those inputs lose the W
-register's lead from their hold, against the macros' own lead of about 40 to
-50 ps at FF. In release 1.4 they needed no hold buffer, and the run records
+register's lead from their hold, against the macros' own lead of 37 to
+53 ps at FF. In release 1.4 they needed no hold buffer, and the run records
 count the buffers by endpoint.
 
 Spare cells
