@@ -40,7 +40,10 @@ a second clone (5211b4c) sign-off gave SIGNOFF PASS with the lock (limits and
 bench) judged, in the functional and scan-shift modes at SS, TT and FF with
 extracted parasitics and 5% OCV, and both goals of this release met. The
 project's checks, the equivalence of the final netlist and the bench from a
-random start passed.
+random start passed. With the record committed (7e5291b) and the notes
+pulled (1d8c80b), ``signoff run signoff/smmu_write.toml --release`` in the
+same clone gave SIGNOFF PASS, 29 checks passed with the lock and the record,
+and ``make handoff-check`` passed with the abstract equal to release 1.1's.
 
 Release 1.3 against release 1.4
 ===============================

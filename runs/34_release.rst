@@ -52,6 +52,26 @@ chains, the hold buffers (1,900 of at most 3,000), the floorplan and banned
 cells, and the final netlist proved equal to the RTL with scan held off.
 ``make power-report area-report hold-origin`` then ran in the same clone.
 
+The record was committed (7e5291b), and the clone pulled it with the release
+notes (1d8c80b), which rebuilt nothing. ``signoff run
+signoff/smmu_write.toml --release`` there gave SIGNOFF PASS with 29 checks
+passed, the lock and the record (20 of 20) among them. ``make handoff
+handoff-check THREADS=8`` then passed: the abstract is equal to release
+1.1's, and the six constraint files of the package read cleanly with only
+the package and the kit.
+
+::
+
+    abstract: pass, outline, 1769 pins and their shapes, and the blocked layers equal checks/abstract_release_1_1.txt
+    handoff read: func  slow    read cleanly, worst setup 60.1 ps, hold 12.6 ps
+    handoff read: func  fast    read cleanly, worst setup 210.5 ps, hold 3.8 ps
+    handoff read: shift fast    read cleanly, worst setup 4479.2 ps, hold 3.8 ps
+    slack compare: model against flat within bounds, written to build/handoff_check/models.rpt
+    slack compare: package against committed within bounds, written to build/handoff_check/constraints.rpt
+
+``make ci`` on a clean clone of 1d8c80b with an empty home folder passed in
+12.5 minutes, beside the release run.
+
 ===================================  ================================
 Check                                Result
 ===================================  ================================

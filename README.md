@@ -71,9 +71,14 @@ gave SIGNOFF PASS with the lock (limits and bench) judged, in the functional
 and scan-shift modes at SS, TT and FF with extracted parasitics and 5% OCV,
 and both goals met. The project's own checks passed, the final netlist was
 proved equal to the RTL with scan held off, and the bench passed from a
-random start (run 34). A first clone had passed sign-off but failed the
-project's scan shift check, which found the TLB's new gate cut off from
-`scan_en`; the RTL was fixed and the release built again.
+random start (run 34). The release run `signoff run signoff/smmu_write.toml
+--release`, in the same clone after the record was committed (7e5291b) and
+the notes pulled (1d8c80b), gave SIGNOFF PASS with 29 checks passed, the lock
+and the record among them, and `make handoff-check` passed with the abstract
+equal to release 1.1's. Release 1.4 is commit 1d8c80b with the documents
+that follow it (`doc/release-1.4.rst`). A first clone had passed sign-off
+but failed the project's scan shift check, which found the TLB's new gate
+cut off from `scan_en`; the RTL was fixed and the release built again.
 
 The RTL is frozen at 7c6b4cf. After the freeze an RTL change needs a reason
 from a report, a review finding or a failing test.
@@ -186,8 +191,9 @@ the floorplan, banned-cell and equivalence checks, and the early sign-off of
 the placed design. These groups share no files and run side by side (`make
 -k -j 4`), so a failing group fails CI after the others finish. From an empty
 build folder they took 19.1 minutes on this machine against 31.5 one after
-another; sign-off's compile of its mutant bench, about 16 minutes on one
-core, sets the time.
+another, and 12.5 minutes on a clean clone of 1d8c80b with an empty home
+folder (run 34); sign-off's compile of its mutant bench on one core sets the
+time.
 
 Every make in one build folder must use the same `THREADS` (8 for the
 releases), since the stage stamps include it.
