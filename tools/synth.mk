@@ -9,7 +9,7 @@ SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) /o
 	$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/setRC.tcl
 
 $(SYNTH_DIR)/inputs.sha: $(LIB_DIR)/removed.txt FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),TRACKER_DEPTH=$(TRACKER_DEPTH) $(shell gatesyn --version))
+	$(call content_stamp,$(SYNTH_INPUTS),TRACKER_DEPTH=$(TRACKER_DEPTH) $(CORE_PERIOD_PS) $(shell gatesyn --version))
 
 # The stages guide the equivalence check, so they are written afresh with
 # each netlist.
@@ -30,7 +30,7 @@ ECO_SYNTH_DIR := $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 $(ECO_SYNTH_DIR)/inputs.sha: $(LIB_DIR)/removed.txt $(ECO_COPY)/applied.txt FORCE
-	$(call content_stamp,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) $(ECO_RTL_FILES),TRACKER_DEPTH=$(TRACKER_DEPTH) $(shell gatesyn --version))
+	$(call content_stamp,$(filter-out $(RTL_FILES),$(SYNTH_INPUTS)) $(ECO_RTL_FILES),TRACKER_DEPTH=$(TRACKER_DEPTH) $(CORE_PERIOD_PS) $(shell gatesyn --version))
 
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	rm -rf $(ECO_SYNTH_DIR)/stages
