@@ -8,6 +8,13 @@ BUILD := build
 TRACKER_DEPTH ?= 48
 THREADS ?= 8
 
+# Core period of the speed grade in ps, which the constraints read. Unset, they
+# take the 800 MHz grade's 1250; CORE_PERIOD_PS=1000 builds at 1 GHz.
+CORE_PERIOD_PS ?=
+ifneq ($(CORE_PERIOD_PS),)
+export CORE_PERIOD_PS
+endif
+
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: all rtl lint bench lib check-banned check-banned-placed test ci synth floorplan place route signoff model clean help FORCE
@@ -96,6 +103,7 @@ ci:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design --out $(CI_SIGNOFF_DIR)_1ghz
 
 ci-bench: $(addprefix bench-,$(BENCH_RUNS))
 

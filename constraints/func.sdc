@@ -1,7 +1,14 @@
 # smmu_write functional mode (times in ps, loads in fF)
 
 # Clocks
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# The core period is the mode's variable CORE_PERIOD_PS: 1000 for the 1 GHz
+# grade, and 1250 for the 800 MHz grade, which leaves it unset. The port
+# budgets, the slew limit and the crossing bound are shares of it.
+set core_period 1250
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ring -period 5000 [get_ports clk_ring]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -41,9 +48,13 @@ set_load 4 [all_outputs]
 # the library's 320 ps, and loads to the library's pin capacitance limits.
 # No fanout limit is set: slew and load bind first, and a limit reshapes the
 # tree builder's leaf clusters (64 sinks gave 50% more clock buffers).
-set_max_transition 250 [current_design]
+set_max_transition [expr {$core_period / 5}] [current_design]
 
 # Port budgets count from the mean clock arrival at the registers.
+set egress_budget [expr {$core_period * 65 / 100}]
+set east_budget [expr {$core_period * 448 / 1000}]
+set ingress_budget [expr {$core_period * 40 / 100}]
+set south_budget [expr {$core_period * 50 / 100}]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
@@ -51,41 +62,41 @@ set ring [at_mean_arrival clk_ring]
 # Egress write master and B responses, east edge
 set inputs [get_ports -filter "direction == input" egr_*]
 set outputs [get_ports -filter "direction == output" egr_*]
-set_input_delay {*}$core -max 812 $inputs
+set_input_delay {*}$core -max $egress_budget $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 812 $outputs
+set_output_delay {*}$core -max $egress_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # Read master, east edge
 set inputs [get_ports -filter "direction == input" rdm_*]
 set outputs [get_ports -filter "direction == output" rdm_*]
-set_input_delay {*}$core -max 560 $inputs
+set_input_delay {*}$core -max $east_budget $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 560 $outputs
+set_output_delay {*}$core -max $east_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # Invalidation message port, east edge
 set inputs [get_ports -filter "direction == input" inv_*]
 set outputs [get_ports -filter "direction == output" inv_*]
-set_input_delay {*}$core -max 560 $inputs
+set_input_delay {*}$core -max $east_budget $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 560 $outputs
+set_output_delay {*}$core -max $east_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # Ingress write slave, west edge
 set inputs [get_ports -filter "direction == input" ing_*]
 set outputs [get_ports -filter "direction == output" ing_*]
-set_input_delay {*}$core -max 500 $inputs
+set_input_delay {*}$core -max $ingress_budget $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 500 $outputs
+set_output_delay {*}$core -max $ingress_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # Core reset, test controls and core scan chains, south edge, half a core period
 set inputs [get_ports {rst_core_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core -max 625 $inputs
+set_input_delay {*}$core -max $south_budget $inputs
 set_input_delay {*}$core -min 0 $inputs
-set_output_delay {*}$core -max 625 $outputs
+set_output_delay {*}$core -max $south_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # Register ring, its reset and the ring scan chain, south edge
@@ -101,9 +112,9 @@ set_output_delay {*}$ring -min 0 $outputs
 # four-phase request and acknowledge through two-flop synchronizers, with the
 # payload held stable while the request is high. Each payload path must settle
 # within one core period so that it is stable before the synchronized request
-# can sample it, so the crossings are bounded at 1250 ps, without latency.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# can sample it, so the crossings are bounded at one core period, without latency.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # The two clocks have no phase relation, so a hold check between them has no
 # meaning. The synchronizers and the held payload take its place.

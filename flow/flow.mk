@@ -44,7 +44,7 @@ HANDOFF_RTL = $(if $(filter final,$(HANDOFF_LAYOUT)),$(RTL_FILES),$(ECO_RTL_FILE
 # stamps
 $(PNR_DIR)/1_floorplan.sha: $(LIB_DIR)/removed.txt $(PNR_NETLIST) FORCE
 	$(call content_stamp,flow/floorplan.tcl flow/floorplan.py $(PNR_NETLIST) $(PNR_SDC) $(PNR_SHIFT_SDC) $(TECH_LEF) \
-		$(PNR_LEF_FILES) $(PNR_LIB_FILES),$(PNR))
+		$(PNR_LEF_FILES) $(PNR_LIB_FILES),$(PNR) $(CORE_PERIOD_PS))
 
 $(PNR_DIR)/2_power_grid.sha: $(PNR_DIR)/1_floorplan.sha FORCE
 	$(call content_stamp,flow/power_grid.tcl $<)

@@ -11,6 +11,7 @@ reads in any timer without the sign-off helper.
 """
 
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -20,6 +21,24 @@ HELPER = re.compile(r"^\s*source\s+\S*sdc\.tcl\s*$")
 REFERENCE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-(max|min)\s+([-0-9.]+)\s+(.*)$")
 TREE_TEST = re.compile(r"^\s*if\s*\{\[info exists ::clock_tree_built\]")
+ENV_TEST = re.compile(r"^\s*if\s*\{\[info exists ::env\((\w+)\)\]\}\s*\{\s*$")
+ENV_SET = re.compile(r"^\s*set\s+(\w+)\s+\$::env\((\w+)\)\s*$")
+SET_NUMBER = re.compile(r"^\s*set\s+(\w+)\s+(\d+)\s*$")
+SHARE = re.compile(r"\[expr\s+\{\$(\w+)\s*([*/])\s*(\d+)(?:\s*/\s*(\d+))?\}\]")
+VARIABLE = re.compile(r"\$(\w+)")
+
+
+def resolve(line, numbers):
+    """The line with integer shares of known numbers worked out and those numbers put in."""
+    def share(match):
+        name, operator, first, second = match.groups()
+        if name not in numbers:
+            raise ValueError("share of an unknown number: %s" % line.strip())
+        value = numbers[name] * int(first) if operator == "*" else numbers[name] // int(first)
+        return str(value // int(second) if second else value)
+    line = SHARE.sub(share, line)
+    return VARIABLE.sub(lambda match: str(numbers[match.group(1)]) if match.group(1) in numbers
+                        else match.group(0), line)
 
 
 def read_arrivals(path):
@@ -37,6 +56,7 @@ def read_arrivals(path):
 def convert(text, arrivals, source_name, corner):
     """The SDC text with helper lines replaced; fails on any line it cannot place."""
     clocks = {}
+    numbers = {}
     out = []
     lines = text.splitlines()
     index = 0
@@ -65,6 +85,21 @@ def convert(text, arrivals, source_name, corner):
             continue
         if line.lstrip().startswith("#") and "clock_tree_built" in line:
             continue
+        environment = ENV_TEST.match(line)
+        if environment:
+            body = lines[index].strip() if index < len(lines) else ""
+            setting = ENV_SET.match(body)
+            if not setting or setting.group(2) != environment.group(1) or lines[index + 1].strip() != "}":
+                raise ValueError("unread setting from the environment: %s" % line.strip())
+            index += 2
+            if environment.group(1) in os.environ:
+                numbers[setting.group(1)] = int(os.environ[environment.group(1)])
+                out.append("set %s %d" % (setting.group(1), numbers[setting.group(1)]))
+            continue
+        line = resolve(line, numbers)
+        number = SET_NUMBER.match(line)
+        if number:
+            numbers[number.group(1)] = int(number.group(2))
         if TREE_TEST.match(line):
             while index < len(lines) and lines[index].strip() != "}":
                 index += 1

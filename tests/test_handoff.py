@@ -1,5 +1,6 @@
 """The hand-off package's generators and read-back on small inputs."""
 
+import os
 import shutil
 import subprocess
 import sys
@@ -11,9 +12,9 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases" / "handoff"
 
 
-def run(script, *arguments):
+def run(script, *arguments, environment=None):
     return subprocess.run([sys.executable, str(ROOT / "flow" / script), *map(str, arguments)],
-                          capture_output=True, text=True, cwd=ROOT)
+                          capture_output=True, text=True, cwd=ROOT, env=environment)
 
 
 class HandoffConstraints(unittest.TestCase):
@@ -36,6 +37,34 @@ class HandoffConstraints(unittest.TestCase):
         self.assertIn("set_output_delay -clock clk_core -min -332.4 $outputs", text)
         self.assertIn("set_input_delay -clock clk_ring -max 2642.4 $inputs", text)
         self.assertIn("set_propagated_clock [all_clocks]", text)
+
+    def test_grade_period_sets_the_shares(self):
+        with tempfile.TemporaryDirectory() as folder:
+            out = Path(folder) / "func_slow.sdc"
+            environment = dict(os.environ, CORE_PERIOD_PS="1000")
+            result = run("handoff_sdc.py", ROOT / "constraints" / "func.sdc", "--arrivals",
+                         CASES / "arrivals_func_slow.txt", "--corner", "slow", "--out", out,
+                         environment=environment)
+            self.assertEqual(result.returncode, 0, result.stdout)
+            text = out.read_text()
+        self.assertNotIn("::env", text)
+        self.assertNotIn("$core_period", text)
+        self.assertIn("create_clock -name clk_core -period 1000 [get_ports clk_core]", text)
+        # 65% of 1000 ps outside, plus the late arrival of 332.393 ps
+        self.assertIn("set_input_delay -clock clk_core -max 982.4 $inputs", text)
+        self.assertIn("set_max_transition 200 [current_design]", text)
+        self.assertIn("set_max_delay 1000 -ignore_clock_latency", text)
+
+    def test_unread_environment_setting_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            source = Path(folder) / "func.sdc"
+            text = (ROOT / "constraints" / "func.sdc").read_text()
+            source.write_text(text.replace("set core_period $::env(CORE_PERIOD_PS)",
+                                           "set core_period [expr {$::env(CORE_PERIOD_PS) + 0}]"))
+            result = run("handoff_sdc.py", source, "--arrivals", CASES / "arrivals_func_slow.txt",
+                         "--corner", "slow", "--out", Path(folder) / "func_slow.sdc")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("unread setting from the environment", result.stdout)
 
     def test_helper_left_in_a_bound_fails(self):
         with tempfile.TemporaryDirectory() as folder:
