@@ -1,4 +1,16 @@
-# Settings shared by the release and its metal-only revisions
+# Settings shared by both speed grades, the release and its metal-only revisions
+
+# read counts of the fixed sequence of misses in the interface
+# specification, section Caching (bench run walk_cache)
+[[goal]]
+figure = "bench_walk_reads_cache_on"
+min = 16
+max = 16
+
+[[goal]]
+figure = "bench_walk_reads_cache_off"
+min = 72
+max = 72
 
 # The locked port budgets name no driver for the clock inputs in the
 # functional mode; they get the same buffer as every other input.
@@ -6,14 +18,6 @@
 name = ["clk_core", "clk_ring"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # SRAMs of the kit, each with the project's own simulation model
 [[macro]]

@@ -6,17 +6,15 @@ synth = "build/synth/smmu_write.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/smmu_write.gds"
 
-# read counts of the fixed sequence of misses in the interface
-# specification, section Caching (bench run walk_cache)
-[[goal]]
-figure = "bench_walk_reads_cache_on"
-min = 16
-max = 16
+# The core period of the constraints is the grade's (1250 ps at 800 MHz).
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1250" }
 
-[[goal]]
-figure = "bench_walk_reads_cache_off"
-min = 72
-max = 72
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 # power and area of release 1.4, against 88.6 mW and 11,557.8 um2 of release 1.3
 [[goal]]
