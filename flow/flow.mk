@@ -235,6 +235,29 @@ spare-eco: $(SPARE_ECO_GDS)
 	signoff run $(SPARE_ECO_DIR)/$(TOP).toml --only frozen,equiv,routing,drc,lvs,parasitics,slack,clocks,electrical \
 		--out $(SPARE_ECO_DIR)/signoff
 
+# Setup of a routed layout as a sign-off run found it (SIGNOFF_RUN, the run's
+# folder): every endpoint by class of path at SS, and the worst paths with
+# their clock latencies and logic, timed again with that run's parasitics.
+# PATHS_PERIOD_PS times the layout at another grade's core period.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+PATHS_PERIOD_PS ?=
+
+.PHONY: slack-classes worst-paths placed-repair
+
+slack-classes:
+	python3 flow/slack_classes.py $(SIGNOFF_RUN)/timing
+
+worst-paths: $(ROUTED_DEF)
+	@mkdir -p $(PNR_DIR)/reports
+	$(call pnr_run_with,worst_paths,$(if $(PATHS_PERIOD_PS),CORE_PERIOD_PS=$(PATHS_PERIOD_PS)) PATHS_CORNER=SS PATHS_COUNT=40 PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
+		PATHS_OUT=$(PNR_DIR)/reports/worst_paths_SS.rpt,$(PNR_DIR)/worst_paths.log)
+	python3 flow/path_stages.py $(PNR_DIR)/reports/worst_paths_SS.rpt --count 20
+
+# setup repair of the placed design with ideal clocks, as a measurement of
+# what sizing and the Vt mix recover before the tree
+placed-repair: place
+	$(call pnr_run,placed_repair)
+
 # insertion delay, skew and slew of the trees after repair and after routing
 clock-report: $(PNR_DIR)/8_repair.odb $(ROUTED_DEF)
 	$(call pnr_clock_report,8_repair)

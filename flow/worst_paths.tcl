@@ -1,0 +1,25 @@
+# Worst setup paths of the routed layout at one corner, with sign-off's parasitics
+
+set results $::env(PNR_RESULTS)
+set corner $::env(PATHS_CORNER)
+set out $::env(PATHS_OUT)
+set count $::env(PATHS_COUNT)
+
+if {$corner eq "SS"} {
+  set libs $::env(LIB_FILES)
+} elseif {$corner eq "FF"} {
+  set libs $::env(FAST_LIB_FILES)
+} else {
+  set libs $::env(TYPICAL_LIB_FILES)
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $results/final.odb
+read_spef $::env(PATHS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# the worst path of each of the most failing endpoints, worst first
+report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout capacitance slew net} -digits 1 > $out
