@@ -35,3 +35,5 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 32_baseline,2026-12-24 00:45,baseline tables (fresh clone of 7600f3b; make gds; power-report area-report hold-origin),56.7,0,2.3,0,0,24876,60.28,4667,7600f3b,"release 1.3's layout on the locked bench: 48.77 mW by the flow's analysis (SRAM clock pins 25.82 mW), 11,557.9 um2 of cells, 4,667 hold buffers (3,540 at port registers); power runs now compile the macro pin checker"
 33_clock_gating,2026-12-24 01:35,"route (eight trials in the development build, from the stage each changed)",58.0,0,3.9,0,0,24414,59.16,2644,37e34fa,"SRAM and register clock gates, macro gates sized and placed at their pins, port registers ahead of the mean, seven-entry W bank, synthesis best of four, hold repair without reserve: 29.25 mW by the flow, 11,095.9 um2; a second tree level for port groups broke the port-skew window and was dropped"
 34_release,2026-12-24 03:40,"release (fresh clones of 0541986 and, after the TLB scan fix, 5211b4c; make signoff --record; signoff --release; handoff-check; seeded mutant draws)",60.1,0,3.8,0,0,24370,59.06,1900,5211b4c,"release 1.4: SIGNOFF PASS with the lock judged and both goals met (68.56 mW, 11,052.3 um2); first clone failed the project's scan shift check on an implicit scan_en in smmu_tlb; own checks, final equivalence and the random-start bench pass; draws default/2/3/4 29/27/28/30 of 30 and 17/19/18/18 of 20; --release SIGNOFF PASS 29 checks with the record; handoff-check pass"
+35_grade_baseline,2026-12-24 05:55,"timing only (release 1.4's layout rebuilt byte for byte at 24c332f; sign-off's timing group under both configurations)",-189.9,-21185.5,3.8,0,0,24370,59.06,1900,5211b4c,"release 1.4 under the 1 GHz grade: 401 of 36,643 endpoints fail at SS, TT +70.8 and FF +122.0 pass; worst the tracker B match into the response gate and the completion count update; port registers 41.6 ps against 50; the 800 MHz configuration gives +60.1 ps, record 8 of 8"
+36_grade_placed_trial,2026-12-24 06:05,"6_detail_place at CORE_PERIOD_PS=1000 (clone of ca47efa), then routed as a second measurement and timed by sign-off",30.0,0,4.1,,0,24588,59.59,2144,ca47efa,"unchanged RTL at 1.0 ns: placed -171.2 ps on 131 endpoints (release placement at 1.0 ns -201.9 on 745); setup repair with ideal clocks +43.0 ps at 3.6% SLVT; routed: sign-off slack 33 of 33, +30.0 ps SS, hold +4.1 FF, 11,269.7 um2, SLVT 5.5%; a measurement, not the grade's layout"
