@@ -750,3 +750,79 @@ no RTL, bench, script or run. G1 to G10 are what that read found.
 The read also found that the register files have a write mask, which the
 counter logic ties high, and that the macros have 2,082 inputs that are not
 clocks, not 2,084. The plan is corrected.
+
+Review of the 1 GHz grade
+=========================
+
+The grade's plan (section The 1 GHz grade of the plan) was read against the
+requirements and the grade's limits alone, with no RTL, bench, script or
+run, and worked through case by case. The budgets, the egress pin paths, the
+port-register window, the 5-cycle acknowledge and the slot lookup at T2 held.
+H1 to H5 are what the read found. The changes are planned, not built, so
+each is covered by a test or run that the grade will add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - With CNT0 read for every write at T3, a write that faults there still
+       reads its slot (count 10) and writes nothing. A sync of the slot at
+       T3 in the next cycle takes the "snapshot after issue" bypass, so its
+       snapshot is 11, which the completion count never reaches: the sync
+       is never acknowledged. A good write in its place would write 12.
+     - major
+     - Every CNT0 bypass choice takes the registered "write without fault"
+       bit that enables the write. The macro-enable table and the bench's
+       rules allow the extra reads, and the counter model's T3 gets faulted
+       writes and syncs with no slot.
+     - counter model with faults at T3; a bench case of a faulted write
+       followed by a sync and by a write of its slot (with the grade's RTL)
+   * - H2
+     - The pipelined B match kept only the match requests. A B of ID 4 with
+       OKAY is granted in the cycle when the next B (ID 9, SLVERR) is in
+       the B register, and the response gate writes SLVERR into the first
+       write's entry. The CNT1 read also moves to three cycles after the
+       B, which breaks the bench's port rule of two cycles and the counter
+       model's pipeline.
+     - major
+     - The response and a valid bit are registered with the requests (51
+       flops). The macro-enable table, the bench's rule and the counter
+       model take three cycles, with the model passing at 5 and failing at
+       4.
+     - counter model; bench cases of back-to-back Bs of one ID and of an
+       OKAY followed by an error (with the grade's RTL)
+   * - H3
+     - At 1 GHz each macro draws 5 mW and the logic 1.25 times as much, so
+       the worst drop of 1.68% on VDD becomes about 2.1%, over the block's
+       2% share of the 3% in the integration notes.
+     - major
+     - The grade runs the eighteen bump alignments with its own power, and
+       the split is agreed again with the top level or the M8 straps over
+       CNT0 and CNT1 are widened, with the M9 pins unchanged.
+     - sign-off drop check under the grade's limits; the alignment sweep
+       in the grade's run record
+   * - H4
+     - The plan said both that the 800 MHz part keeps release 1.4 with
+       nothing to sign off again and that the grade's RTL replaces it.
+       With the SEC-DED stage in one shared RTL, the 800 MHz part would
+       gain 640 flops, an eighth bank entry and a cycle of W latency, and
+       miss its area goal by about 290 um2.
+     - major
+     - The 800 MHz part stays release 1.4 until the grade's RTL is signed
+       off at 800 MHz. The SEC-DED stage and ``WBANK_DEPTH`` become
+       parameters set for each grade.
+     - bench and mutant draws in both configurations; sign-off of both
+       grades
+   * - H5
+     - By the plan's own estimate the TLB sweep step's write enable, which
+       starts at the TLB's read data, needs 770 ps against 730 ps at 1 GHz.
+     - minor
+     - None in the RTL, because run 36 met every class. The plan names the
+       path, and the grade's run record checks it.
+     - sign-off setup at SS on the grade's layout
