@@ -94,9 +94,15 @@ Logic cells on the rows                    54,528         55,635
 Clock buffers                              703            975
 Hold buffers                               1,900          2,144
 SLVT share (routed)                        1.3%           5.5%
-Port registers from the mean, SS           41.6 ps        PORT_SKEW_TRIAL
-Clock slew at TT                           39.0 ps        SLEW_TRIAL
+Port registers from the mean, SS           41.6 ps        47.8 ps
+Clock slew at TT                           39.0 ps        35.1 ps
 =========================================  =============  ==============
+
+Sign-off's timing group passed in full (``clocks`` 16 of 16 among its eight
+checks), but the port registers came within 2.2 ps of the grade's 50 ps
+window at SS (``u_sync.pin_message[43]``, 47.8 ps before a mean of 344.2 ps),
+against 8.4 ps of room in release 1.4's layout. The tree stage's 40 ps target
+leaves too little for routing's movement at the grade.
 
 The worst path of the trial runs from ``egr_awready`` into the AW queue count
 (``awq_count[1]``), the class that the architecture's rule for egress
