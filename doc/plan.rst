@@ -2162,7 +2162,8 @@ The tree keeps release 1.4's structure: the macro pins behind their
 ICGx8DC gates, the macros' lead, and the port registers clocked ahead of the
 mean. Two settings change. The port registers climb only as far as keeps
 the earliest within 30 ps of the mean at SS, against 40 ps now, so that
-routing's 15 ps of movement stays inside the 50 ps window. The gated branches
+routing's 15 ps of movement stays inside the 50 ps window. With 40 ps, run
+36's routed trial came to 47.8 ps at SS. The gated branches
 of the data path (the decode, held-beat and output gates) are balanced to the
 ungated registers that they feed, since run 35 found the decode branch 50 ps
 late. The hold buffers that the smaller lead brings back are counted against
