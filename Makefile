@@ -97,7 +97,7 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 
-ci-bench: $(addprefix bench-,$(BENCH_RUNS))
+ci-bench: $(addprefix bench-,$(BENCH_RUNS) $(BENCH_SEED_RUNS))
 
 # The checks of the placed design read its files, so they wait for placement.
 ci-layout: place
