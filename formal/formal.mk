@@ -51,32 +51,41 @@ $(ACK_PROOF_DIR)/rtl/covered: $(ACK_PROOF_DIR)/rtl/copied
 	grep -o "reached cover statement .*" $(@D)/cover/logfile.txt | sed "s/^/rtl: /" > $@
 
 # Sign-off mutants that survive the bench, each proved equal to the RTL by a
-# miter of the unit and its mutated copy, and the ring node's guarantee that
-# one of the miters assumes (make signoff, not CI)
+# miter of the unit and its mutated copy, and the guarantees that the miters
+# assume: the ring node's, and the translation pipeline's for the TLB fill
+# (make signoff, not CI)
 
 MUTANT_PROOF_DIR := $(BUILD)/formal/mutants
 MUTANT_PROOF_CASES := tests/cases/mutant_proofs
 MUTANT_PROOF_FILES := $(wildcard formal/mutant_*.sby) $(wildcard formal/*_miter.sv) \
 	formal/ring_request.sby formal/ring_request_check.sv \
+	formal/fill_page.sby formal/fill_page_check.sv formal/translate_models.sv formal/proof_models.sv \
+	formal/step_register.v tb/cells/ICGx1_ASAP7_75t_R.sv \
 	$(addprefix rtl/,smmu_pkg.sv synchronizer.sv count_compare.sv find_first_set.sv find_oldest.sv \
-	smmu_registers.sv smmu_ring.sv)
+	smmu_registers.sv smmu_ring.sv clock_gate.sv sram_ctx_256x128.sv sram_tlb_256x256.sv sram_wc_256x64.sv \
+	smmu_context.sv smmu_tlb.sv smmu_walker.sv smmu_translate.sv)
 
 # The proofs must pass, and each broken copy must fail at its named assertion.
-MUTANT_PROOF_PASS := b_match_35 group_above_53 req_armed ring_request
-MUTANT_PROOF_FAIL := b_match_34 group_above_53_high req_armed_ring_free ring_request_kept
+MUTANT_PROOF_PASS := b_match_35 group_above_53 req_armed ring_request fill_page_99 missed_page
+MUTANT_PROOF_FAIL := b_match_34 group_above_53_high req_armed_ring_free ring_request_kept \
+	fill_page_99_free missed_page_t2_reload
 
 MUTANT_UNIT.b_match := find_oldest
 MUTANT_UNIT.group_above := count_compare
 MUTANT_UNIT.req_armed := smmu_registers
+MUTANT_UNIT.fill_page := smmu_tlb
 MUTANT_SBY.b_match := mutant_b_match
 MUTANT_SBY.group_above := mutant_limit_compare
 MUTANT_SBY.req_armed := mutant_accept
 MUTANT_SBY.ring_request := ring_request
+MUTANT_SBY.fill_page := mutant_fill_page
+MUTANT_SBY.missed_page := fill_page
 MUTANT_EXPECT.ring_request := request_in_reset
+MUTANT_EXPECT.missed_page := t2_at_miss
 
 # A case's unit, proof and expected assertion are named by the start of its
 # name. A case without a unit checks the RTL, patched or not.
-mutant_family = $(firstword $(foreach family,b_match group_above req_armed ring_request,$(if $(filter $(family)%,$(1)),$(family))))
+mutant_family = $(firstword $(foreach family,b_match group_above req_armed ring_request fill_page missed_page,$(if $(filter $(family)%,$(1)),$(family))))
 mutant_unit = $(MUTANT_UNIT.$(call mutant_family,$(1)))
 mutant_sby = $(MUTANT_SBY.$(call mutant_family,$(1)))
 mutant_expect = $(or $(MUTANT_EXPECT.$(call mutant_family,$(1))),outputs_equal)
