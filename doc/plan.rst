@@ -236,7 +236,10 @@ ports and the macro models' own read counts. It holds on netlists and on
 sign-off's mutants as well: the context is never read while the read master
 has a read in flight or returned it in the cycle before, and CNT1 is read only
 two cycles after an egress B. The scan-shift test of the core_reset run checks
-that no macro is enabled while ``test_mode`` is 1. Both sets of checks start
+that no macro is enabled while ``test_mode`` is 1. The idle arrays keep the
+output of their last access, so in shift the bench presents writes of the
+stream whose context and TLB set they hold, and the walker and both counter
+arrays keep getting requests. Both sets of checks start
 at the first core reset and stop at any cycle with ``test_mode`` at 1, until
 the next core reset, because a scan shift leaves the state undefined.
 

@@ -35,3 +35,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 32_baseline,2026-12-24 00:45,baseline tables (fresh clone of 7600f3b; make gds; power-report area-report hold-origin),56.7,0,2.3,0,0,24876,60.28,4667,7600f3b,"release 1.3's layout on the locked bench: 48.77 mW by the flow's analysis (SRAM clock pins 25.82 mW), 11,557.9 um2 of cells, 4,667 hold buffers (3,540 at port registers); power runs now compile the macro pin checker"
 33_clock_gating,2026-12-24 01:35,"route (eight trials in the development build, from the stage each changed)",58.0,0,3.9,0,0,24414,59.16,2644,37e34fa,"SRAM and register clock gates, macro gates sized and placed at their pins, port registers ahead of the mean, seven-entry W bank, synthesis best of four, hold repair without reserve: 29.25 mW by the flow, 11,095.9 um2; a second tree level for port groups broke the port-skew window and was dropped"
 34_release,2026-12-24 03:40,"release (fresh clones of 0541986 and, after the TLB scan fix, 5211b4c; make signoff --record; signoff --release; handoff-check; seeded mutant draws)",60.1,0,3.8,0,0,24370,59.06,1900,5211b4c,"release 1.4: SIGNOFF PASS with the lock judged and both goals met (68.56 mW, 11,052.3 um2); first clone failed the project's scan shift check on an implicit scan_en in smmu_tlb; own checks, final equivalence and the random-start bench pass; draws default/2/3/4 29/27/28/30 of 30 and 17/19/18/18 of 20; --release SIGNOFF PASS 29 checks with the record; handoff-check pass"
+35_shift_survivors,2026-12-24 07:17,"function checks (design and bench; make bench; broken copies at core_reset seeds 1 to 3; make mutant-proofs; mutants at seeds 4 and 2)",,,,,,,,,f008b16,"bench only: scan shift keeps the walk cache and counter arrays busy (10 to 61 enabled cycles a window in the broken copies, was 1 to 5); seed-2 mutant 20 caught, draw 27 of 30 and 19 of 20; seed-4 survivor 99 proved equal with the pipeline guarantee; count compare guarantee proved only at tracker depth 6"

@@ -126,9 +126,14 @@ These are open or rest on assumptions:
   P13), as the outline comment of the specification's limits states. The
   die-area goal, which sign-off judges, is met.
 - The survivor of the seed-3 draw at `count_compare.sv:20` is proved equal
-  only under an assumption on its inputs, which rests on reasoning, and the
-  survivor of the seed-4 draw at `smmu_tlb.sv:163` is reasoning only, since
-  its proof ran out of time (run 30).
+  only under the assumption that a waiting sync's completion count never
+  passes its limit, which rests on reasoning. No test can kill it if that
+  holds, since the two differ only where a count above 2^53 passes a limit. A proof of the
+  assumption on `smmu_sync`, following one slot through both counter arrays
+  and a model of the egress tracker, passed its base case, but its induction
+  step did not finish in 25 minutes (run 35). The seed-4 survivor at
+  `smmu_tlb.sv:163` is proved equal, with the pipeline's guarantee that its
+  miter assumes (run 35).
 - Four mutants survive the default draw, and none can be killed by a test:
   two change only the order of acknowledges due together, which the
   specification leaves free (proved with `make ack-order-proof`), and the
@@ -137,9 +142,6 @@ These are open or rest on assumptions:
 - The unit-level macro checks run only in the project's build of the bench
   (`make bench`), since sign-off's bench may not look inside the block; on
   netlists and mutants only the rules that the ports show apply.
-- The catches of the walk-cache and counter-array wrappers in scan shift last
-  only one to five cycles of the shift, so a change to the core_reset run can
-  lose them.
 - The read-back abuts copies only north edge to north edge: the west, east
   and south edges carry pins, so side by side the copies stand in columns
   with channels between them (review finding P1).
