@@ -105,7 +105,7 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design --out $(CI_SIGNOFF_DIR)_1ghz
 
-ci-bench: $(addprefix bench-,$(BENCH_RUNS))
+ci-bench: $(addprefix bench-,$(BENCH_RUNS) $(BENCH_SEED_RUNS))
 
 # The checks of the placed design read its files, so they wait for placement.
 ci-layout: place
