@@ -54,7 +54,8 @@ are estimates.
 
 ## State
 
-Release 1.4 has the function, outline and pins of release 1.3 and draws
+Release 1.4 is the released design. It has the function, outline and pins
+of release 1.3 and draws
 less power in less area. Each SRAM's clock is gated with the macro's own
 enable in its wrapper, rarely changing registers have clock gates, the W
 output bank has seven entries, the clock tree keeps the macros' lead with
@@ -83,20 +84,43 @@ cut off from `scan_en`; the RTL was fixed and the release built again.
 The RTL is frozen at 7c6b4cf. After the freeze an RTL change needs a reason
 from a report, a review finding or a failing test.
 
-Sign-off's open items stand in `tb/pending`, which is locked with the bench,
-and the project's own in `checks/pending`, which is empty.
+### The 1 GHz grade
 
-Release 1.3 stays buildable from its commit, 7e9c2e9 (`doc/release-1.3.rst`,
-run 31), and the earlier releases from theirs: release 1.2 is a3531ba
-(`doc/release-1.2.rst`, run 27; its change was a metal-only edit of release
-1.1's layout with its patches in `eco/walk_cache_off/`, and its own
-configuration `signoff/smmu_write_eco1.toml`), release 1.1 is 688abce
-(`doc/release-1.1.rst`, run 23) and release 1.0 is 325e202
-(`doc/release-1.0.rst`, run 16). To build one, clone the project into a
-folder that is not beside it, check out the commit with an empty `build/`,
-and run `make signoff THREADS=8`. Outside the project the lock is not
-applicable; beside it, the lock check fails, since the locked bench and
-limits are this release's. Each release's README gives its own figures.
+A faster grade of the block, with the core clock at 1.0 ns and the same
+function, outline and pins, is planned and not yet built. Its limits are
+locked beside the 800 MHz ones (`signoff/smmu_write_1ghz.limits.toml`), and
+its configuration (`signoff/smmu_write_1ghz.toml`, with `design_1ghz.json`)
+differs from the release's in the limits, the bench's clock and the
+constraints' core period: `constraints/func.sdc` takes the period from
+`CORE_PERIOD_PS` and derives the port budgets, slew limit and crossing bound
+from it, and `make CORE_PERIOD_PS=1000` builds at 1 GHz. Until the grade has
+a layout, its configuration judges release 1.4's.
+
+| Figure | Release 1.4 at 1.0 ns (run 35) | Unchanged RTL laid out at 1.0 ns (run 36) |
+|---|---|---|
+| Setup at SS / TT / FF | -189.9 / +70.8 / +122.0 ps, 401 endpoints fail at SS | +30.0 / +105.4 / +147.6 ps |
+| Hold at FF | +3.8 ps | +4.1 ps |
+| Port registers from the mean at SS (limit 50 ps) | 41.6 ps | 47.8 ps |
+| Cell area | 11,052.3 um2 | 11,269.7 um2 |
+| SLVT share | 1.3% | 5.5% |
+
+Run 36 is a measurement, not the grade's layout: only sign-off's timing group
+ran on it. The grade's plan (`doc/plan.rst`, The 1 GHz grade) gives the
+budgets, the change at the cause of each failing class of run 35 with its
+gain and cost, how every egress pin is taken within its 310 ps, the
+latencies, the choice of a layout of its own, and the drop. A reviewer with
+no part in it read it against the requirements and the grade's limits alone
+(findings H1 to H5 in `doc/design_review.rst`), and the plan is corrected.
+
+### Open items
+
+Sign-off's open items, and those of the project's own checks (keys without a
+colon), stand in `signoff/pending`, one row each with its figure and cause.
+It holds one row: the grade's configuration misses setup at SS on release
+1.4's layout, by 189.9 ps, until the grade is built. The 800 MHz
+configuration has no open item. Review findings that stay open are marked
+in `doc/design_review.rst`, and mutant survivors are listed below with their
+reasons.
 
 These are open or rest on assumptions:
 
@@ -167,14 +191,14 @@ fail on a bad input, run in `make test`.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, with SRAM, clock-gate and synchronizer wrappers |
-| `tb/` | the self-checking testbench, the macro enable checks, the four-state test, macro and clock-gate models, and sign-off's list of open items (`pending`); locked with the specification's limits |
+| `tb/` | the self-checking testbench, the macro enable checks, the four-state test, macro and clock-gate models, and the runner of the broken copies of the RTL in `tests/cases/broken/` (`make bench-broken`) |
 | `model/` | the Python reference model and the Murphi protocol models (`make model`) |
 | `formal/` | the proof of the sync acknowledges on `smmu_sync` (`make ack-order-proof`) and the proofs of mutant survivors (`make mutant-proofs`) |
 | `doc/` | the specification (`plan.rst`), the port and register interface, the review table, integration notes and the release notes |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | the restricted-library script, floorplan, power grid, scan, placement, clock tree, routing, metal-only change and hand-off stages |
-| `checks/` | the project's own checks: banned cells, floorplan, four-state, SLVT share, scan shift, hold buffers, the abstract against release 1.1's, and their list of open items (`pending`) |
-| `signoff/` | the sign-off configuration with the release's goals, its shared settings, the locked limits and the bump feed points |
+| `checks/` | the project's own checks: banned cells, floorplan, four-state, SLVT share, scan shift, hold buffers and the abstract against release 1.1's |
+| `signoff/` | the sign-off configurations of the release and of the 1 GHz grade, their shared settings, the locked limits of both, the bump feed points and the list of open items (`pending`) |
 | `eco/` | the make rules of a metal-only change, used when one is named (`ECO_NAME`) |
 | `runs/` | the table of layout runs, a record of each run that decided something, and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names the synthesis, router, simulator and equivalence tools, with their versions |
@@ -211,7 +235,14 @@ skew of the clock trees at every register and SRAM. `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. `make power-report`,
 `make area-report` and `make hold-origin` write the power, area and
 hold-buffer tables of the routed layout to `build/power/`, `build/area/` and
-`build/hold/`. `make model` runs the protocol models, `make spare-reach` and
+`build/hold/`. `make slack-classes SIGNOFF_RUN=FOLDER` sorts every endpoint of a sign-off
+run's timing by class of path, `make worst-paths` times the routed layout
+again with that run's parasitics and lists the worst paths with their clock
+latencies (`PATHS_PERIOD_PS=1000` at the grade's period), and `make
+placed-repair` repairs the placed design with ideal clocks as a measurement.
+`make bench-broken` applies each patch of `tests/cases/broken/` to a copy of
+the project and holds the bench to the failure, or the pass, that the patch
+names. `make model` runs the protocol models, `make spare-reach` and
 `make spare-eco` the two trials of a metal-only change with the spares on the
 routed layout, and `make doc/images/layout.png doc/images/density.png` draws
 the pictures from the routed DEF.
