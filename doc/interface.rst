@@ -1280,3 +1280,137 @@ Where requests meet
    * - Scan shift in the middle of traffic
      - Everything in flight is lost without a response. Both resets must
        follow before the block is used again (Scan shift).
+
+Latencies and bounds
+====================
+
+The figures below are the ones a testbench needs to time its checks and
+waits. Each is in cycles of the clock named, so it holds at any core period
+(1.25 ns, or 1.0 ns for the 1 GHz grade) against the 5 ns ring clock. The
+two clocks are asynchronous, so the ring edges may fall at any phase of the
+core clock. At a ratio of exactly four or five the phase would never move, and
+a testbench should therefore start the ring at varied phases and let its edges
+drift against the core by a few picoseconds a cycle. Where an
+earlier section already states a figure, the table names that section and
+does not repeat its rule. The derivations count register stages from the port
+to the port through the pipeline of *smmu_write: stage-2 write translation
+block*.
+
+The last column tells whether the latency under the figure grows when one more
+register stage is placed in translation (for example a stage in front of T0)
+or in egress (for example a register slice in front of the AW and W output
+registers, or a stage on the B input). A figure marked "path only" keeps its
+value because the path stays within it with the extra stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 44 25
+
+   * - Figure
+     - Cycles
+     - Given by, or derived from
+     - One more stage
+   * - Sync acknowledge after the last egress B
+     - 6 (core)
+     - Sync. The plan's path takes 4: B input flops, tracker match, CNT1
+       read, update and compare, ``inv_ack_valid``.
+     - egress on the B input: path only (5). Translation and AW or W: no
+   * - Lead of a sync before that B
+     - 8 (core)
+     - Sync. A sync reaches the sync table 7 cycles after its acceptance,
+       one cycle before an idle sync is acknowledged.
+     - translation: path only (8)
+   * - Sync with nothing to wait for
+     - 16 (core)
+     - Sync. The path takes 8: the pin register and the message queue, T0
+       to T3, the slot and outstanding test, and the acknowledge register.
+     - translation: path only (9)
+   * - Spread of syncs due together
+     - 3 (core)
+     - Sync. Four sync-table entries send one acknowledge a cycle, so four
+       syncs due together take four consecutive cycles.
+     - no
+   * - Reset held low
+     - 4 (own clock)
+     - Resets
+     - no
+   * - No core port active after ``rst_core_n`` rises
+     - 256 (core)
+     - Initialization clears the 256 TLB sets one a cycle from the first
+       cycle with the reset high, and the ports become ready only after the
+       last set.
+     - no
+   * - Every core port ready after ``rst_core_n`` rises
+     - 300 (core)
+     - Core reset alone. The 256 sets, the ready flag and the registered
+       readies take 258.
+     - no
+   * - Quiet time before a measured sync
+     - 300 (core)
+     - A sweep holds the pipeline for at least 258 cycles (a decision
+       cycle, 256 set reads and an end cycle) and one more for each set that
+       it rewrites, and the invalidation takes 6 cycles to reach T3. A sync
+       accepted 300 cycles after the last invalidation is therefore behind no
+       sweep that rewrites 36 sets or fewer.
+     - no
+   * - Address invalidation of a VMID without block entries, with a sync
+     - 100 (core)
+     - The invalidation rewrites one set. From the message to the
+       acknowledge the path takes about 18: the invalidation reaches T3, the
+       TLB decides, reads and rewrites the set, and the sync behind it enters
+       T0 and is acknowledged. The figure stays under the 258 of the shortest
+       sweep, so the two cannot be mistaken.
+     - translation: path only (19)
+   * - Writes that reach ``egr_aw`` while 120 messages are taken
+     - 100 (writes)
+     - Continuous messages and writes. At least one write is translated for
+       each message that enters T0. At most 3 messages wait between the pin
+       and T0, and at most 13 translated writes wait between T0 and the
+       ``egr_aw`` transfer (T0 to T3, the 8-entry AW queue and the output
+       register), so at least 120 - 3 - 1 - 13 = 103 writes leave.
+     - yes, one write fewer for each stage (102)
+   * - Register access on the ring
+     - 10 (ring)
+     - Node behaviour. The node takes the request (1), the request crosses
+       into ``clk_core`` through two flops (1 ring cycle at a ratio of four
+       or more), the register answers, the acknowledge crosses back through
+       two flops (3) and the response goes out in the first free cycle (1).
+       That is 6 to 7 ring cycles without flits to pass. A core reset that
+       starts within this time of a request may still find it taken (40 core
+       cycles at 1.25 ns, 50 at 1.0 ns).
+     - no
+   * - CNT1 read after an egress B
+     - 2 (core)
+     - The plan's acknowledge path, in which CNT1 is read two cycles after
+       the B transfer. No other event reads CNT1.
+     - egress on the B input: yes (3). AW or W: no
+
+Waits and watchdogs of the testbench
+------------------------------------
+
+A testbench also waits for a case to settle before it checks that nothing
+happened too early. These waits are chosen from the figures above with room
+for one more stage:
+
+* A sync is left in the sync table for 20 cycles before its B is released,
+  against the 8 of its lead and the 7 it takes to reach the table.
+* An acknowledge that must not come after a B is watched for 20 cycles,
+  against 6 for the acknowledge and 3 for contention. With one more sync
+  waiting in each table entry the watch is 6 + 4 = 10 cycles.
+* An acknowledge that younger writes must not cause is watched for 40
+  cycles from their acceptance, against about 20 for such a write to pass
+  the ingress queue, translation, the egress and its B, and reach the
+  counters.
+* The idle check of the TLB and walk cache opens 1,000 cycles after the
+  traffic has drained, against at most 516 for a sweep that rewrites every
+  set, and then watches 200 cycles.
+* The throughput of TLB hits is measured over 4,096 cycles after the first
+  512 beats have left.
+
+Every other limit in the testbench is a simulation watchdog. It bounds no
+behaviour, only stops a run that has stalled, and sits at least ten times
+above the longest legitimate wait of its case at either core period: the
+drain and wait limits of each case (1,000 to 60,000 cycles), a sync never
+acknowledged (5,000 cycles, 20,000 under random traffic), the core still
+unavailable (2,000 cycles), a ring access never answered (3,000 ring
+cycles) and the run as a whole (three or more times its length at 1.0 ns).
