@@ -83,7 +83,8 @@ include tools/tools.mk
 
 # Continuous integration: the README's test command. The sign-off command
 # judges the bench, its coverage and mutants, and the placed design's
-# constraints. The bench runs again in the project's own build, which adds the
+# constraints, and under the 1 GHz grade's settings the bench at 1.0 ns and
+# both locked limits files. The bench runs again in the project's own build, which adds the
 # unit-level macro enable checks that sign-off's bench may not hold. The flow
 # stops on an unconstrained endpoint, an illegal macro
 # or an unjoined supply.
@@ -91,19 +92,21 @@ include tools/tools.mk
 # The tests, the sign-off checks of the RTL, the project's bench and the flow
 # through placement share no files, so they run side by side, and -k lets each
 # finish and report whatever another does. Most of the time goes to
-# compiling the benches, one large file each on a single core, so four jobs
+# compiling the benches, one large file each on a single core, so five jobs
 # keep the cores busy without crowding the threads of the flow.
-CI_JOBS := 4
+CI_JOBS := 5
 CI_SIGNOFF_DIR := $(BUILD)/signoff/ci
 
-.PHONY: ci-function ci-bench ci-layout
+.PHONY: ci-function ci-grade ci-bench ci-layout
 
 ci:
-	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test lint ci-function ci-bench ci-layout
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test lint ci-function ci-grade ci-bench ci-layout
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
-	signoff run signoff/$(TOP)_1ghz.toml --only lock,design --out $(CI_SIGNOFF_DIR)_1ghz
+
+ci-grade:
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)_1ghz
 
 ci-bench: $(addprefix bench-,$(BENCH_RUNS) $(BENCH_SEED_RUNS))
 
