@@ -705,10 +705,12 @@ no RTL, bench, script or run. G1 to G10 are what that read found.
        register file's read clock has no idle edge at all, so a consumer
        that took read data a cycle late would pass the bench.
      - major
-     - None in this release, because the bench is locked. The consumers'
-       RTL is release 1.3's, whose bench showed the pattern on every idle
-       edge. The weakness is listed in the README.
-     - not covered in this release
+     - None in release 1.4, whose bench was locked. After the release the
+       bench was shown to catch a late consumer of each of the ten macros
+       with its existing traffic, so none was added, and the models keep
+       the gated macro's behaviour at their pins.
+     - the broken copies ``late_read_*`` of ``tests/cases/broken/``
+       (``make bench-broken``, run 38)
    * - G6
      - The wrappers drive the chip enable and the gate from one signal, and
        the gated registers keep their load enables, so a mutant that opens

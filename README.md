@@ -127,11 +127,11 @@ These are open or rest on assumptions:
 - The SRAMs have typical-only timing views (derated by 10% on delay and on
   their hold checks), so the figures of paths, power and drop that touch them
   are estimates.
-- Behind its gate a macro's outputs keep the last read's data, and a
-  register file's read clock has no idle edge, so the locked bench can no
-  longer show a consumer that takes read data a cycle late (review finding
-  G5). The consumers' RTL is release 1.3's, whose bench showed the changing
-  pattern on every idle edge.
+- Behind its gate a macro's outputs keep the last read's data (review
+  finding G5). The bench catches a consumer of any of the ten macros that
+  takes read data a cycle late, with its existing traffic (run 38), but
+  each broken copy reads the model's array by name, so the catch rests on
+  the models holding their outputs as the kit's macros would.
 - A macro's chip enable and its gate take the same signal, and the gated
   registers keep their load enables, so a mutant that widens either is equal
   to the design (finding G6); the seed-3 draw has one such survivor. The
