@@ -45,8 +45,8 @@ are estimates.
 | Sync counter update | one cycle, with bypass | back-to-back completions and issues of one slot in bench run sync; counts carried across every bit in bench run counts |
 | DRC | no class beyond a stock block's | 0 markers judged; 74,344 markers in rules that stock blocks also break |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) |
-| Line and branch coverage | at least 90% | 99.7% and 99.7% |
-| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 in the default draw; 27 and 19 at `--seed 2`, 28 and 18 at `--seed 3`, 30 and 18 at `--seed 4` (run 34) |
+| Line and branch coverage | at least 90% | 99.69% and 99.66%, the same on the bench of run 38 |
+| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 in the default draw; 27 and 19 at `--seed 2`, 28 and 18 at `--seed 3`, 30 and 18 at `--seed 4` (run 34), and the same counts on the bench of run 38 |
 | Power at 800 MHz, bench workload (goal of release 1.4: at most 72 mW) | | 68.6 mW (release 1.3 88.6 mW), of which 40 mW is the limits' 4 mW a macro; 28.8 mW by the flow's own analysis, of which 11.6 mW in the SRAMs (estimate) |
 | Standard-cell area (goal of release 1.4: at most 11,300 um2) | | 11,052.3 um2 (release 1.3 11,557.8 um2) |
 | Hold buffers (project's ceiling of release 1.4: 3,000) | 2,000 to 4,000 (review finding R21) | 1,900 (release 1.3 4,667) |
@@ -111,6 +111,19 @@ gain and cost, how every egress pin is taken within its 310 ps, the
 latencies, the choice of a layout of its own, and the drop. A reviewer with
 no part in it read it against the requirements and the grade's limits alone
 (findings H1 to H5 in `doc/design_review.rst`), and the plan is corrected.
+
+### The bench after release 1.4
+
+The bench left the lock after release 1.4 and is to be locked again before
+any RTL or layout change of the grade. On release 1.4's RTL it now catches a
+consumer of each of the ten macros that takes read data a cycle late (review
+finding G5), holds the scan-shift catches of the walk-cache and counter-array
+wrappers at three seeds of its own choices (run 37), takes every wait and
+bound from a figure of the interface specification (section Latencies and
+bounds), passes two retimed copies with one more register stage, and runs
+at either core period with the ring clock at varied phases. Every new check
+was seen to fail on a broken copy (`make bench-broken`, run 38), and the
+mutant draws and coverage are release 1.4's.
 
 ### Open items
 
@@ -211,15 +224,16 @@ The test command, which CI runs on a clean clone through `.ci/run`, is
     make ci
 
 It runs the project's tests and the model's tests, the RTL lint, the
-sign-off command's bench, coverage and mutant checks, the project's build of
-the bench with the unit-level macro checks, the flow through placement with
-the floorplan, banned-cell and equivalence checks, and the early sign-off of
-the placed design. These groups share no files and run side by side (`make
--k -j 4`), so a failing group fails CI after the others finish. From an empty
-build folder they took 19.1 minutes on this machine against 31.5 one after
-another, and 12.5 minutes on a clean clone of 1d8c80b with an empty home
-folder (run 34); sign-off's compile of its mutant bench on one core sets the
-time.
+sign-off command's bench, coverage and mutant checks, the same command's
+lock and bench under the 1 GHz grade's settings (the bench at 1.0 ns), the
+project's build of the bench with the unit-level macro checks and the extra
+seeds of the core_reset run, the flow through placement with the floorplan,
+banned-cell and equivalence checks, and the early sign-off of the placed
+design. These groups share no files and run side by side (`make -k -j 5`),
+so a failing group fails CI after the others finish. On a clean clone of
+daa3c02 with an empty home folder they took 12.4 minutes (run 38); sign-off's
+compile of its mutant bench on one core sets the time. Bench builds on one
+machine take turns, two at a time (`BENCH_BUILD_LOCK`).
 
 Every make in one build folder must use the same `THREADS` (8 for the
 releases), since the stage stamps include it.
