@@ -175,6 +175,10 @@ seed 4   30 of 30        18 of 20  96 (ring response during a core reset,
                                    proved equal, run 37)
 =======  ==============  ========  =========================================
 
+Sign-off's gate-level check (``--only gatesim -j 8``) then ran every run on
+release 1.4's synthesized and final netlists, from three random starts and
+from all ones: 24 of 24 items passed in 656 s.
+
 Every draw meets the bars of 26 and 14 and equals release 1.4's counts. The
 seed-2 draw no longer has run 30's survivor 20 at ``sram_cnt_64x64.sv:17``,
 which the scan-shift traffic of run 37 kills. Each survivor is the one that
