@@ -39,7 +39,7 @@ HOLD_BUFFER_MAX := 3000
 check-hold-buffers: $(HOLD_BUFFER_DESIGN)
 	python3 checks/hold_buffers.py $(HOLD_BUFFER_DESIGN) --max $(HOLD_BUFFER_MAX)
 
-# every own check, a failure passing only while signoff/pending lists it
+# every own check, a failure passing only while tb/pending lists it
 OWN_CHECKS := four_state_sim slvt_share scan_shift_sim hold_buffers
 
 checks:

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Run one of the project's own checks by its key in signoff/pending
+# Run one of the project's own checks by its key in tb/pending
 #
 # Usage: checks/run_own_check.sh KEY [MAKE ARGUMENTS]
-# A failed check passes as OPEN only while signoff/pending has a row for its
+# A failed check passes as OPEN only while tb/pending has a row for its
 # key with a figure and cause. Our keys have no colon, unlike the sign-off
 # command's. A row left under a passing check fails, as the command's do.
 
@@ -24,7 +24,7 @@ case $key in
     ;;
 esac
 
-pending=${PENDING:-signoff/pending}
+pending=${PENDING:-tb/pending}
 row=""
 if [ -f "$pending" ]; then
   row=$(awk -v key="$key" '$1 == key { print; exit }' "$pending")

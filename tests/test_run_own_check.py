@@ -1,4 +1,4 @@
-"""Own checks against signoff/pending: a failure passes only as an open item with its reason."""
+"""Own checks against tb/pending: a failure passes only as an open item with its reason."""
 
 import os
 import subprocess

@@ -128,7 +128,7 @@ mutant draws and coverage are release 1.4's.
 ### Open items
 
 Sign-off's open items, and those of the project's own checks (keys without a
-colon), stand in `signoff/pending`, one row each with its figure and cause.
+colon), stand in `tb/pending`, one row each with its figure and cause.
 It holds one row: the grade's configuration misses setup at SS on release
 1.4's layout, by 189.9 ps, until the grade is built. The 800 MHz
 configuration has no open item. Review findings that stay open are marked
