@@ -4,15 +4,32 @@
 # when the content of its inputs changes (stamps hold a hash of the inputs).
 
 TOP := smmu_write
-BUILD := build
 TRACKER_DEPTH ?= 48
 THREADS ?= 8
 
-# Core period of the speed grade in ps, which the constraints read. Unset, they
-# take the 800 MHz grade's 1250; CORE_PERIOD_PS=1000 builds at 1 GHz.
-CORE_PERIOD_PS ?=
-ifneq ($(CORE_PERIOD_PS),)
+# Speed grades
+# The 800 MHz part builds in build/ and is signed off under
+# signoff/smmu_write.toml. GRADE=1ghz builds the 1 GHz grade from the same
+# RTL in build/1ghz/, at a 1000 ps core period, under
+# signoff/smmu_write_1ghz.toml, on CPUs of its own so that both can build at
+# once. The constraints read the period from CORE_PERIOD_PS, 1250 when unset.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build
+CONFIG := $(TOP)
+override CORE_PERIOD_PS :=
+unexport CORE_PERIOD_PS
+PORT_LEAD_LIMIT_PS := 40
+else ifeq ($(GRADE),1ghz)
+BUILD := build/1ghz
+CONFIG := $(TOP)_1ghz
+override CORE_PERIOD_PS := 1000
 export CORE_PERIOD_PS
+PORT_LEAD_LIMIT_PS := 30
+PNR_CPUS ?= 7-14
+override BENCH_PERIOD_NS := 1.0
+else
+$(error GRADE=$(GRADE): the grades are 1ghz and the 800 MHz part, which takes no GRADE)
 endif
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -84,23 +101,24 @@ include tools/tools.mk
 # Continuous integration: the README's test command. The sign-off command
 # judges the bench, its coverage and mutants, and the placed design's
 # constraints, and under the 1 GHz grade's settings the bench at 1.0 ns and
-# both locked limits files. The bench runs again in the project's own build, which adds the
-# unit-level macro enable checks that sign-off's bench may not hold. The flow
-# stops on an unconstrained endpoint, an illegal macro
-# or an unjoined supply.
+# the grade's placed design. The bench runs again in the project's own build,
+# which adds the unit-level macro enable checks that sign-off's bench may not
+# hold. The flow stops on an unconstrained endpoint, an illegal macro or an
+# unjoined supply.
 #
-# The tests, the sign-off checks of the RTL, the project's bench and the flow
-# through placement share no files, so they run side by side, and -k lets each
-# finish and report whatever another does. Most of the time goes to
-# compiling the benches, one large file each on a single core, so five jobs
-# keep the cores busy without crowding the threads of the flow.
-CI_JOBS := 5
-CI_SIGNOFF_DIR := $(BUILD)/signoff/ci
+# The tests, the sign-off checks of the RTL, the project's bench and the two
+# grades' flows through placement share no files, so they run side by side,
+# and -k lets each finish and report whatever another does. Most of the time
+# goes to compiling the benches, one large file each on a single core, and
+# the grades' flows run on CPUs of their own.
+CI_JOBS := 6
+CI_SIGNOFF_DIR := build/signoff/ci
 
-.PHONY: ci-function ci-grade ci-bench ci-layout
+.PHONY: ci-function ci-grade ci-bench ci-layout ci-layout-grade
 
 ci:
-	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test lint ci-function ci-grade ci-bench ci-layout
+	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory test lint ci-function ci-grade ci-bench ci-layout \
+		ci-layout-grade
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
@@ -113,7 +131,10 @@ ci-bench: $(addprefix bench-,$(BENCH_RUNS) $(BENCH_SEED_RUNS))
 # The checks of the placed design read its files, so they wait for placement.
 ci-layout: place
 	$(MAKE) --no-print-directory check-floorplan check-banned-placed equiv-place
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(CONFIG).toml --early $(PLACED_DEF) --out build/signoff/early_$(CONFIG)
+
+ci-layout-grade:
+	$(MAKE) --no-print-directory GRADE=1ghz ci-layout
 
 clean:
 	rm -rf $(BUILD)/*

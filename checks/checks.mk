@@ -44,7 +44,7 @@ OWN_CHECKS := four_state_sim slvt_share scan_shift_sim hold_buffers
 
 checks:
 	@status=0; for key in $(OWN_CHECKS); do \
-		sh checks/run_own_check.sh $$key || status=1; \
+		GRADE=$(GRADE) sh checks/run_own_check.sh $$key || status=1; \
 	done; exit $$status
 
 # the same on a metal-only change's layout and its patched RTL

@@ -4,7 +4,9 @@
 # Usage: checks/run_own_check.sh KEY [MAKE ARGUMENTS]
 # A failed check passes as OPEN only while tb/pending has a row for its
 # key with a figure and cause. Our keys have no colon, unlike the sign-off
-# command's. A row left under a passing check fails, as the command's do.
+# command's, and a grade's keys end in @GRADE (slvt_share@1ghz), with GRADE
+# taken from the environment. A row left under a passing check fails, as the
+# command's do.
 
 key=$1
 if [ -z "$key" ]; then
@@ -25,31 +27,32 @@ case $key in
 esac
 
 pending=${PENDING:-tb/pending}
+row_key=$key${GRADE:+@$GRADE}
 row=""
 if [ -f "$pending" ]; then
-  row=$(awk -v key="$key" '$1 == key { print; exit }' "$pending")
+  row=$(awk -v key="$row_key" '$1 == key { print; exit }' "$pending")
 fi
 
-make --no-print-directory "$target" "$@"
+make --no-print-directory "$target" GRADE="$GRADE" "$@"
 status=$?
 
 if [ $status -eq 0 ]; then
   if [ -n "$row" ]; then
-    echo "$key: FAIL, the check passes but $pending still lists it: $row"
+    echo "$row_key: FAIL, the check passes but $pending still lists it: $row"
     exit 1
   fi
-  echo "$key: PASS"
+  echo "$row_key: PASS"
   exit 0
 fi
 
-reason=$(printf '%s\n' "$row" | sed -e "s/^[[:space:]]*$key[[:space:]]*//")
+reason=$(printf '%s\n' "$row" | awk '{ sub(/^[[:space:]]*[^[:space:]]+[[:space:]]*/, ""); print }')
 if [ -n "$row" ] && [ -n "$reason" ]; then
-  echo "$key: OPEN  $reason"
+  echo "$row_key: OPEN  $reason"
   exit 0
 fi
 if [ -n "$row" ]; then
-  echo "$key: FAIL, its row in $pending gives no figure or cause"
+  echo "$row_key: FAIL, its row in $pending gives no figure or cause"
 else
-  echo "$key: FAIL"
+  echo "$row_key: FAIL"
 fi
 exit 1

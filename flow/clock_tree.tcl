@@ -126,9 +126,9 @@ foreach entry $macro_gates {
 # it, where the leaf also clocks other registers) is driven from a net higher
 # up its branch. A register behind a clock gate leads with its gate, if port
 # registers are most of the gate's load. The net is the highest one that
-# keeps the group's lead at SS within 40 ps on the placement's wires, since
-# sign-off's port-skew window is 62.5 ps and routing moves arrivals by up to
-# 15 ps. One fixed level gave leads of 2 to 25 ps at FF, as the branches'
+# keeps the group's lead at SS within PORT_LEAD_LIMIT_PS on the placement's
+# wires: 40 ps against the 62.5 ps port-skew window at 800 MHz, 30 ps against
+# 50 ps at 1 GHz, since routing moves arrivals by up to 15 ps. One fixed level gave leads of 2 to 25 ps at FF, as the branches'
 # depths differ.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -266,7 +266,7 @@ foreach inst [$block getInsts] {
   }
 }
 set mean [arrival $sample]
-set lead_limit 40.0
+set lead_limit $::env(PORT_LEAD_LIMIT_PS)
 
 set lifted 0
 set copied 0

@@ -29,7 +29,7 @@ PNR_ENV = PLATFORM_DIR=$(KIT) FLOW_DIR=flow TECH_LEF=$(TECH_LEF) LEF_FILES="$(PN
 	LIB_FILES="$(PNR_LIB_FILES)" FAST_LIB_FILES="$(PNR_FAST_LIB_FILES)" \
 	TYPICAL_LIB_FILES="$(PNR_TYPICAL_LIB_FILES)" NETLIST=$(PNR_NETLIST) \
 	SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) PNR_RESULTS=$(PNR_DIR) THREADS=$(THREADS) \
-	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR)"
+	HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) HOLD_REPAIR_OPTIONS="$(PNR_HOLD_REPAIR)" PORT_LEAD_LIMIT_PS=$(PORT_LEAD_LIMIT_PS)
 
 # The hand-off package is built from the routed layout. With a metal-only
 # change named (ECO_NAME), it is built from the change's layout instead.
@@ -136,7 +136,7 @@ ROUTE_STAGES := 7_cts 8_repair 9_global_route 10_detail_route 11_fill 12_eco
 .PHONY: cts repair global-route detail-route fill route-eco route gds clock-report check-floorplan-routed check-floorplan-eco spare-reach spare-eco eco-slack
 
 $(PNR_DIR)/7_cts.sha: $(PNR_DIR)/6_detail_place.sha FORCE
-	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES))
+	$(call content_stamp,flow/clock_tree.tcl $< $(PNR_FAST_LIB_FILES),PORT_LEAD_LIMIT_PS=$(PORT_LEAD_LIMIT_PS))
 
 $(PNR_DIR)/8_repair.sha: $(PNR_DIR)/7_cts.sha FORCE
 	$(call content_stamp,flow/repair_timing.tcl flow/scenes.tcl $<,$(PNR_HOLD_REPAIR))
@@ -239,7 +239,7 @@ spare-eco: $(SPARE_ECO_GDS)
 # folder): every endpoint by class of path at SS, and the worst paths with
 # their clock latencies and logic, timed again with that run's parasitics.
 # PATHS_PERIOD_PS times the layout at another grade's core period.
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_RUN ?= build/signoff/$(CONFIG)
 PATHS_PERIOD_PS ?=
 
 .PHONY: slack-classes worst-paths placed-repair
@@ -421,17 +421,41 @@ bench-random:
 	$(MAKE) -k --no-print-directory -o $(BENCH_BINARY) BENCH_BINARY=$(BENCH_BINARY) BENCH_DIR=$(BENCH_RANDOM_DIR) \
 		BENCH_RUN_FLAGS=+verilator+rand+reset+2 $(addprefix bench-,$(BENCH_RUNS))
 
-# Sign-off of the routed block, then the project's own checks and proofs.
-# Each runs whatever the others report, and any failing fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A metal-only change, when
-# one is named, is signed off after the release with its own checks.
-.PHONY: signoff
-signoff: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff \
+# Sign-off of both grades: their layouts are built side by side, each on
+# its own CPUs, and then each grade is signed off in turn, since a sign-off
+# run compiles benches of its own. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+.PHONY: signoff signoff-grade layouts layout-800 layout-1ghz
+
+signoff: layouts
+	@status=0; $(MAKE) --no-print-directory GRADE= signoff-grade || status=1; \
+	$(MAKE) --no-print-directory GRADE=1ghz signoff-grade || status=1; exit $$status
+
+layouts:
+	$(MAKE) -j 2 --no-print-directory layout-800 layout-1ghz
+
+layout-800:
+	$(MAKE) --no-print-directory GRADE= $(TOP_LAYOUT_FILES)
+
+layout-1ghz:
+	$(MAKE) --no-print-directory GRADE=1ghz $(TOP_LAYOUT_FILES)
+
+TOP_LAYOUT_FILES = gds route synth handoff
+
+# Sign-off of one grade's routed block, then the project's own checks and
+# proofs. Each runs whatever the others report, and any failing fails the
+# target. The RTL's proofs and the bench at 1.25 ns run with the 800 MHz part,
+# and the grade runs the bench from random values at 1.0 ns. A metal-only
+# change, when one is named, is signed off after the release with its own
+# checks.
+GRADE_RTL_CHECKS := $(if $(GRADE),,bench ack-order-proof mutant-proofs)
+
+signoff-grade: $(ROUTED_GDS) $(ROUTED_DEF) $(ROUTED_NETLIST) $(SYNTH_NETLIST) handoff \
 		$(if $(ECO_NAME),$(ECO_GDS) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST))
-	@status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks check-banned check-floorplan check-floorplan-routed clock-report || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
-	$(MAKE) --no-print-directory bench ack-order-proof mutant-proofs || status=1; \
+	$(if $(GRADE_RTL_CHECKS),$(MAKE) --no-print-directory $(GRADE_RTL_CHECKS) || status=1;) \
 	$(MAKE) --no-print-directory bench-random || status=1; \
 	$(if $(ECO_NAME),$(MAKE) --no-print-directory signoff-eco || status=1;) exit $$status
 

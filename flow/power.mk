@@ -13,7 +13,7 @@ POWER_BENCH = tb/smmu_write_tb.sv tb/macro_pin_check.sv
 POWER_MODELS := tb/macros/macro_bench.sv $(foreach macro,$(PNR_MACROS),tb/macros/$(macro).sv) \
 	$(sort $(wildcard tb/cells/*.sv))
 POWER_ACTIVITY := $(POWER_DIR)/netlist/workload.saif
-POWER_REFERENCE ?= $(wildcard $(BUILD)/signoff/$(TOP)/power/instances.tsv)
+POWER_REFERENCE ?= $(wildcard build/signoff/$(CONFIG)/power/instances.tsv)
 
 .PHONY: power-report
 
@@ -66,7 +66,7 @@ $(POWER_DIR)/power_%.rpt: $(POWER_DIR)/power_%.sha
 		POWER_THREADS=$(POWER_THREADS) POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(POWER_ACTIVITY),$(POWER_DIR)/power_$*.log)
 
 # tables by class
-POWER_TABLE_INPUTS = flow/power_table.py $(SPARE_PLAN) runs/signoff.csv signoff/$(TOP).limits.toml \
+POWER_TABLE_INPUTS = flow/power_table.py $(SPARE_PLAN) runs/signoff.csv signoff/$(CONFIG).limits.toml \
 	$(POWER_REFERENCE)
 
 $(POWER_DIR)/table.sha: FORCE
@@ -76,7 +76,7 @@ $(POWER_DIR)/power.rst: $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(c
 		$(POWER_DIR)/table.sha
 	python3 flow/power_table.py --dir $(POWER_DIR) --activity $(POWER_ACTIVITY) --netlist-log $(POWER_DIR)/netlist/run.log \
 		--rtl-log $(POWER_DIR)/rtl/counts.log --spares $(SPARE_PLAN) --signoff-csv runs/signoff.csv \
-		--signoff-name $(TOP) --limits signoff/$(TOP).limits.toml --period-ns $(BENCH_PERIOD_NS) \
+		--signoff-name $(CONFIG) --limits signoff/$(CONFIG).limits.toml --period-ns $(BENCH_PERIOD_NS) \
 		$(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE)) --out $@ > $(POWER_DIR)/power_table.log \
 		|| { tail -5 $(POWER_DIR)/power_table.log; rm -f $@; exit 1; }
 	@tail -1 $(POWER_DIR)/power_table.log
