@@ -349,6 +349,97 @@ foreach gate [$block getInsts] {
 }
 puts "clock tree: [dict size $port_registers] port registers, $led registers moved up ($lifted drivers lifted, $copied leaf copies), $skipped left, register mean [format %.1f $mean] ps at SS"
 
+# Gated branches of the data path
+# The tree builder balances a gated branch against free ones only roughly,
+# and run 35 found the decode registers 50 ps behind the strobes that they
+# feed. A gate whose registers arrive more than 10 ps after the
+# registers that they feed climbs to the level of the tree that brings the
+# two closest. Port register gates keep their lead from above.
+set branch_late 10.0
+
+proc fed_registers {registers} {
+  set found {}
+  foreach register [lrange $registers 0 3] {
+    set output [$register findITerm QN]
+    if {$output eq "NULL"} {
+      set output [$register findITerm Q]
+    }
+    foreach end [get_fanout -from [get_pins [pin_name $output]] -endpoints_only -flat] {
+      if {[$end is_top_level_port] || [get_property $end lib_pin_name] ne "D"} {
+        continue
+      }
+      lappend found "[[sta::sta_to_db_inst [$end instance]] getName]/CLK"
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set balanced 0
+set compared 0
+set worst_gap 0.0
+set worst_gate ""
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set below [clocked_registers [[$gate findITerm GCLK] getNet]]
+  if {[llength $below] == 0 || [dict exists $port_registers [[lindex $below 0] getName]]} {
+    continue
+  }
+  set pins {}
+  set own [dict create]
+  foreach register $below {
+    lappend pins "[$register getName]/CLK"
+    dict set own "[$register getName]/CLK" 1
+  }
+  set fed {}
+  foreach pin [fed_registers $below] {
+    if {![dict exists $own $pin]} {
+      lappend fed $pin
+    }
+  }
+  if {[llength $fed] == 0} {
+    continue
+  }
+  set gated_mean [arrival $pins]
+  set fed_mean [arrival $fed]
+  incr compared
+  if {$gated_mean - $fed_mean > $worst_gap} {
+    set worst_gap [expr {$gated_mean - $fed_mean}]
+    set worst_gate [$gate getName]
+  }
+  if {$gated_mean - $fed_mean <= $branch_late} {
+    continue
+  }
+
+  set start [arrival [list [pin_name [clock_input $gate]]]]
+  set best_net ""
+  set best_gap [expr {$gated_mean - $fed_mean}]
+  set net [[clock_input $gate] getNet]
+  while {[is_tree_buffer [net_driver $net]]} {
+    set parent [net_driver $net]
+    set net [[clock_input $parent] getNet]
+    set gap [expr {$gated_mean - $start + [arrival [list [pin_name [clock_input $parent]]]] - $fed_mean}]
+    if {abs($gap) >= abs($best_gap)} {
+      break
+    }
+    set best_net $net
+    set best_gap $gap
+  }
+  if {$best_net eq ""} {
+    puts [format "clock tree: gate %s stays, %.1f ps after the %d registers that it feeds" [$gate getName] \
+      [expr {$gated_mean - $fed_mean}] [llength $fed]]
+    continue
+  }
+  [clock_input $gate] disconnect
+  [clock_input $gate] connect $best_net
+  incr balanced
+  puts [format "clock tree: gate %s from %.1f to %.1f ps after the %d registers that it feeds (predicted)" \
+    [$gate getName] [expr {$gated_mean - $fed_mean}] $best_gap [llength $fed]]
+}
+puts [format "clock tree: %d gated branches against the registers that they feed, latest %s at %.1f ps, %d moved up" \
+  $compared $worst_gate $worst_gap $balanced]
+
 # Scan chains in clock order
 # Chains were stitched by location before the tree existed, so neighbours in
 # a chain often sit under different leaves, or behind different clock gates,
