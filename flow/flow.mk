@@ -238,9 +238,12 @@ spare-eco: $(SPARE_ECO_GDS)
 # Setup of a routed layout as a sign-off run found it (SIGNOFF_RUN, the run's
 # folder): every endpoint by class of path at SS, and the worst paths with
 # their clock latencies and logic, timed again with that run's parasitics.
-# PATHS_PERIOD_PS times the layout at another grade's core period.
+# PATHS_PERIOD_PS times the layout at another grade's core period, and
+# PATHS_TO keeps the paths to the pins that it names.
 SIGNOFF_RUN ?= build/signoff/$(CONFIG)
 PATHS_PERIOD_PS ?=
+PATHS_TO ?=
+PATHS_NAME := $(if $(PATHS_TO),worst_paths_to_SS,worst_paths_SS)
 
 .PHONY: slack-classes worst-paths placed-repair
 
@@ -250,8 +253,8 @@ slack-classes:
 worst-paths: $(ROUTED_DEF)
 	@mkdir -p $(PNR_DIR)/reports
 	$(call pnr_run_with,worst_paths,$(if $(PATHS_PERIOD_PS),CORE_PERIOD_PS=$(PATHS_PERIOD_PS)) PATHS_CORNER=SS PATHS_COUNT=40 PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
-		PATHS_OUT=$(PNR_DIR)/reports/worst_paths_SS.rpt,$(PNR_DIR)/worst_paths.log)
-	python3 flow/path_stages.py $(PNR_DIR)/reports/worst_paths_SS.rpt --count 20
+		PATHS_TO="$(PATHS_TO)" PATHS_OUT=$(PNR_DIR)/reports/$(PATHS_NAME).rpt,$(PNR_DIR)/worst_paths.log)
+	python3 flow/path_stages.py $(PNR_DIR)/reports/$(PATHS_NAME).rpt --count 20
 
 # setup repair of the placed design with ideal clocks, as a measurement of
 # what sizing and the Vt mix recover before the tree

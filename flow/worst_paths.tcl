@@ -20,6 +20,15 @@ read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# the worst path of each of the most failing endpoints, worst first
-report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+# the worst path of each of the most failing endpoints, worst first, or to
+# the pins that PATHS_TO names
+set ends {}
+if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
+  set ends [get_pins $::env(PATHS_TO)]
+  if {[llength $ends] == 0} {
+    error "worst paths: no pin matches $::env(PATHS_TO)"
+  }
+  set ends [list -to $ends]
+}
+report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$ends \
   -fields {fanout capacitance slew net} -digits 1 > $out
