@@ -337,15 +337,51 @@ foreach gate [$block getInsts] {
     continue
   }
   set found [highest_net $gate $pins]
-  if {$found eq ""} {
+  if {$found ne ""} {
+    lassign $found chosen chosen_lead
+    [clock_input $gate] disconnect
+    [clock_input $gate] connect $chosen
+    incr lifted
+    puts [format "clock tree: gate %s with %d port registers up to %.1f ps ahead at SS (earliest, predicted)" \
+      [$gate getName] [llength $pins] $chosen_lead]
     continue
   }
-  lassign $found chosen chosen_lead
+
+  # One level up is too far, so the gate gets a copy of its driver of its
+  # own, beside it and fed from the level above. The copy drives one pin in
+  # place of a leaf's load, which leads the gate by part of a stage. It is
+  # kept only if the earliest register stays within the limit.
+  set driver [net_driver [[clock_input $gate] getNet]]
+  if {![is_tree_buffer $driver]} {
+    continue
+  }
+  set before [expr {$mean - [arrival $pins earliest]}]
+  set old_net [[clock_input $gate] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_port_$copied]
+  set copy_net [odb::dbNet_create $block clknet_port_$copied]
+  $copy_net setSigType CLOCK
+  lassign [$gate getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[clock_input $driver] getNet]
+  [$copy findITerm Y] connect $copy_net
   [clock_input $gate] disconnect
-  [clock_input $gate] connect $chosen
+  [clock_input $gate] connect $copy_net
+  estimate_parasitics -placement
+  set after [expr {$mean - [arrival $pins earliest]}]
+  if {$after > $lead_limit || $after <= $before} {
+    [clock_input $gate] disconnect
+    [clock_input $gate] connect $old_net
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    estimate_parasitics -placement
+    puts [format "clock tree: gate %s stays, a copy of its driver would put it %.1f ps ahead at SS" [$gate getName] $after]
+    continue
+  }
+  incr copied
   incr lifted
-  puts [format "clock tree: gate %s with %d port registers up to %.1f ps ahead at SS (earliest, predicted)" \
-    [$gate getName] [llength $pins] $chosen_lead]
+  puts [format "clock tree: gate %s with %d port registers from %.1f to %.1f ps ahead at SS on a driver copy (earliest, predicted)" \
+    [$gate getName] [llength $pins] $before $after]
 }
 puts "clock tree: [dict size $port_registers] port registers, $led registers moved up ($lifted drivers lifted, $copied leaf copies), $skipped left, register mean [format %.1f $mean] ps at SS"
 
