@@ -50,6 +50,10 @@ proc slew {pin corner} {
 # the mean. The flow stops 5 ps short of that, for the gap between its
 # extraction and sign-off's.
 set port_reserve 5.0
+
+# Before routing, the core clock's port registers are held to the climb's
+# own limit (PORT_LEAD_LIMIT_PS), since routing moves them by up to 15 ps.
+set before_routing [expr {$stage ne "final"}]
 set port_clock_pins {}
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
   foreach clock_pin [get_pins -of_objects [get_property $pin instance] -filter "direction == input"] {
@@ -70,6 +74,11 @@ puts $report "clock tree of $stage, $wires; times in ps"
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set port_limit [expr {0.05 * [get_property $clock period]}]
+  set reserve $port_reserve
+  if {$before_routing && $name eq "clk_core"} {
+    set port_limit $::env(PORT_LEAD_LIMIT_PS)
+    set reserve 0.0
+  }
   foreach corner {slow fast typical} {
     set registers {}
     set macros {}
@@ -111,7 +120,7 @@ foreach clock [all_clocks] {
       lassign [lindex [lsort -real -decreasing -index 0 $port_items] 0] offset pin
       puts $report [format "%s %s: %d port registers, furthest %.1f from the mean at %s, %.1f inside the limit of %.1f" \
         $name $corner [llength $port_items] $offset $pin [expr {$port_limit - $offset}] $port_limit]
-      if {$offset > $port_limit - $port_reserve} {
+      if {$offset > $port_limit - $reserve} {
         lappend port_misses "$corner $pin [format %.1f $offset]"
       }
     }
