@@ -52,8 +52,8 @@ $(ACK_PROOF_DIR)/rtl/covered: $(ACK_PROOF_DIR)/rtl/copied
 
 # Sign-off mutants that survive the bench, each proved equal to the RTL by a
 # miter of the unit and its mutated copy, and the guarantees that the miters
-# assume: the ring node's, and the translation pipeline's for the TLB fill
-# (make signoff, not CI)
+# assume: the ring node's, the translation pipeline's for the TLB fill, and
+# the sync unit's and tracker's for the count compare (make signoff, not CI)
 
 MUTANT_PROOF_DIR := $(BUILD)/formal/mutants
 MUTANT_PROOF_CASES := tests/cases/mutant_proofs
@@ -61,14 +61,20 @@ MUTANT_PROOF_FILES := $(wildcard formal/mutant_*.sby) $(wildcard formal/*_miter.
 	formal/ring_request.sby formal/ring_request_check.sv \
 	formal/fill_page.sby formal/fill_page_check.sv formal/translate_models.sv formal/proof_models.sv \
 	formal/step_register.v tb/cells/ICGx1_ASAP7_75t_R.sv \
+	formal/sync_limit.sby formal/sync_limit_check.sv formal/arith_models.sv formal/arith_units.sby \
+	formal/tracker_report.sby formal/tracker_report_check.sv formal/sync_classify.sby formal/sync_classify_check.sv \
 	$(addprefix rtl/,smmu_pkg.sv synchronizer.sv count_compare.sv find_first_set.sv find_oldest.sv \
 	smmu_registers.sv smmu_ring.sv clock_gate.sv sram_ctx_256x128.sv sram_tlb_256x256.sv sram_wc_256x64.sv \
-	smmu_context.sv smmu_tlb.sv smmu_walker.sv smmu_translate.sv)
+	smmu_context.sv smmu_tlb.sv smmu_walker.sv smmu_translate.sv \
+	count_increment.sv onehot_encode.sv slot_lookup.sv sram_cnt_64x64.sv smmu_sync.sv smmu_egress.sv)
 
 # The proofs must pass, and each broken copy must fail at its named assertion.
-MUTANT_PROOF_PASS := b_match_35 group_above_53 req_armed ring_request fill_page_99 missed_page
+MUTANT_PROOF_PASS := b_match_35 group_above_53 req_armed ring_request fill_page_99 missed_page \
+	sync_limit_entry0 sync_limit_entry1 sync_limit_entry2 sync_limit_entry3 tracker_report arith_units \
+	sync_classify_entry0 sync_classify_entry1 sync_classify_entry2 sync_classify_entry3
 MUTANT_PROOF_FAIL := b_match_34 group_above_53_high req_armed_ring_free ring_request_kept \
-	fill_page_99_free missed_page_t2_reload
+	fill_page_99_free missed_page_t2_reload sync_limit_search_older_bump tracker_report_search_second_b \
+	arith_units_above_53 sync_classify_entry0_full_ring
 
 MUTANT_UNIT.b_match := find_oldest
 MUTANT_UNIT.group_above := count_compare
@@ -83,11 +89,36 @@ MUTANT_SBY.missed_page := fill_page
 MUTANT_EXPECT.ring_request := request_in_reset
 MUTANT_EXPECT.missed_page := t2_at_miss
 
+# The count compare's guarantee is proved for each sync entry in turn, since
+# the four together did not finish in 10 min. The broken copies need a
+# bounded search of their own, because the counter clear takes 64 cycles.
+$(foreach entry,0 1 2 3,$(eval MUTANT_SBY.sync_limit_entry$(entry) := sync_limit))
+$(foreach entry,0 1 2 3,$(eval MUTANT_TASK.sync_limit_entry$(entry) := entry$(entry)))
+$(foreach entry,0 1 2 3,$(eval MUTANT_SBY.sync_classify_entry$(entry) := sync_classify))
+$(foreach entry,0 1 2 3,$(eval MUTANT_TASK.sync_classify_entry$(entry) := entry$(entry)))
+MUTANT_EXPECT.sync_classify_entry0 := classify_age
+MUTANT_SBY.sync_limit_search := sync_limit
+MUTANT_TASK.sync_limit_search := search
+MUTANT_EXPECT.sync_limit_search := entry_limit_sum
+MUTANT_SBY.tracker_report_search := tracker_report
+MUTANT_TASK.tracker_report_search := search
+MUTANT_EXPECT.tracker_report_search := report_unreported
+MUTANT_SBY.tracker_report := tracker_report
+MUTANT_TASK.tracker_report := prove
+MUTANT_SBY.arith_units := arith_units
+MUTANT_EXPECT.arith_units := compare_above
+
 # A case's unit, proof and expected assertion are named by the start of its
 # name. A case without a unit checks the RTL, patched or not.
-mutant_family = $(firstword $(foreach family,b_match group_above req_armed ring_request fill_page missed_page,$(if $(filter $(family)%,$(1)),$(family))))
+MUTANT_FAMILIES := b_match group_above req_armed ring_request fill_page missed_page \
+	sync_limit_entry0 sync_limit_entry1 sync_limit_entry2 sync_limit_entry3 sync_limit_search \
+	tracker_report_search tracker_report arith_units \
+	sync_classify_entry0 sync_classify_entry1 sync_classify_entry2 sync_classify_entry3
+
+mutant_family = $(firstword $(foreach family,$(MUTANT_FAMILIES),$(if $(filter $(family)%,$(1)),$(family))))
 mutant_unit = $(MUTANT_UNIT.$(call mutant_family,$(1)))
 mutant_sby = $(MUTANT_SBY.$(call mutant_family,$(1)))
+mutant_task = $(MUTANT_TASK.$(call mutant_family,$(1)))
 mutant_expect = $(or $(MUTANT_EXPECT.$(call mutant_family,$(1))),outputs_equal)
 
 .PHONY: mutant-proofs
@@ -114,7 +145,7 @@ $(MUTANT_PROOF_DIR)/%/copied: $(MUTANT_PROOF_FILES) $(wildcard $(MUTANT_PROOF_CA
 # result, a time-out or an error fails.
 $(MUTANT_PROOF_DIR)/%/proved: $(MUTANT_PROOF_DIR)/%/copied
 	rm -rf $(@D)/prove
-	cd $(@D)/formal && sby -f -d ../prove $(call mutant_sby,$*).sby > ../prove.log 2>&1 || true
+	cd $(@D)/formal && sby -f -d ../prove $(call mutant_sby,$*).sby $(call mutant_task,$*) > ../prove.log 2>&1 || true
 	grep -q "^PASS" $(@D)/prove/status \
 		&& grep -q "successful proof by k-induction\|Property proved" $(@D)/prove/logfile.txt \
 		|| { grep "summary\|DONE" $(@D)/prove.log; echo "$*: not proved"; exit 1; }
@@ -122,7 +153,7 @@ $(MUTANT_PROOF_DIR)/%/proved: $(MUTANT_PROOF_DIR)/%/copied
 
 $(MUTANT_PROOF_DIR)/%/failed: $(MUTANT_PROOF_DIR)/%/copied
 	rm -rf $(@D)/prove
-	cd $(@D)/formal && sby -f -d ../prove $(call mutant_sby,$*).sby > ../prove.log 2>&1 || true
+	cd $(@D)/formal && sby -f -d ../prove $(call mutant_sby,$*).sby $(call mutant_task,$*) > ../prove.log 2>&1 || true
 	grep -q "^FAIL" $(@D)/prove/status && grep -q "failed assertion .*\.$(call mutant_expect,$*) " $(@D)/prove/logfile.txt \
 		|| { grep "summary\|DONE" $(@D)/prove.log; echo "$*: did not fail at $(call mutant_expect,$*)"; exit 1; }
 	echo "$*: fails as it must, $$(grep -o 'failed assertion .*' $(@D)/prove/logfile.txt | head -n 1)" > $@
