@@ -39,3 +39,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 36_grade_placed_trial,2026-12-24 06:05,"6_detail_place at CORE_PERIOD_PS=1000 (clone of ca47efa), then routed as a second measurement and timed by sign-off",30.0,0,4.1,,0,24588,59.59,2144,ca47efa,"unchanged RTL at 1.0 ns: placed -171.2 ps on 131 endpoints (release placement at 1.0 ns -201.9 on 745); setup repair with ideal clocks +43.0 ps at 3.6% SLVT; routed: sign-off slack 33 of 33, +30.0 ps SS, hold +4.1 FF, 11,269.7 um2, SLVT 5.5%; a measurement, not the grade's layout"
 37_shift_survivors,2026-12-24 07:17,"function checks (design and bench; make bench; broken copies at core_reset seeds 1 to 3; make mutant-proofs; mutants at seeds 4 and 2)",,,,,,,,,f008b16,"bench only: scan shift keeps the walk cache and counter arrays busy (10 to 61 enabled cycles a window in the broken copies, was 1 to 5); seed-2 mutant 20 caught, draw 27 of 30 and 19 of 20; seed-4 survivor 99 proved equal with the pipeline guarantee; count compare guarantee proved only at tracker depth 6"
 38_bench_before_grade,2026-12-24 09:50,"function checks (make bench at 1.25 and 1.0 ns; make bench-broken, 16 copies; sign-off design, bench, coverage and mutants at the default draw and seeds 2 to 4; the grade's bench at 1.0 ns; .ci/run on a clean clone)",,,,,,,,,2da6715,"bench only, RTL of release 1.4: late readers of all ten macros caught with the existing traffic (G5); bounds named from the specification, two tightened; ring at varied phases against the core; retimed egress and translation copies pass; draws 29/27/28/30 of 30 and 17/19/18/18 of 20; coverage 99.69% lines, 99.66% branches; gatesim 24 of 24 on both netlists; CI 12.4 min"
+39_count_compare_depth,2026-12-24 15:11,"function checks (make mutant-proofs, with the count compare guarantee split into sync unit, tracker and age-test proofs)",,,,,,,,,5acdd5d,"proofs only: count compare guarantee proved at tracker depth 48, each sync entry 45 to 85 s and the tracker reports 113 s by k-induction; the counting step that joins the tracker's per-entry facts to the sync unit's counts is reasoning; four new broken copies fail at their assertions"
