@@ -1,4 +1,4 @@
-# The project's own checks: four-state run, SLVT share and scan shift
+# The project's own checks: four-state run, SLVT share, scan shift, hold buffers and IR drop
 
 CHECKS_DIR := $(BUILD)/checks
 CHECK_MODELS := $(sort $(wildcard tb/macros/*.sv)) $(sort $(wildcard tb/cells/*.sv))
@@ -39,8 +39,25 @@ HOLD_BUFFER_MAX := 3000
 check-hold-buffers: $(HOLD_BUFFER_DESIGN)
 	python3 checks/hold_buffers.py $(HOLD_BUFFER_DESIGN) --max $(HOLD_BUFFER_MAX)
 
+# static drop with the top's bumps at eighteen alignments, each rail held to
+# the block's share of the limit
+IR_SWEEP_CONFIG ?= signoff/$(CONFIG).toml
+IR_SWEEP_DIR ?= $(BUILD)/ir_sweep
+IR_SHARE_PCT := 2
+IR_SWEEP_READ ?=
+
+# A case peaks at about 6.7 GB while the bench of the final netlist compiles.
+# Two at a time keep the sweeps of both grades within about 30 GB.
+IR_SWEEP_JOBS ?= 2
+
+.PHONY: ir-sweep
+
+ir-sweep:
+	python3 checks/ir_sweep.py --share-pct $(IR_SHARE_PCT) \
+		$(if $(IR_SWEEP_READ),--read $(IR_SWEEP_READ),--config $(IR_SWEEP_CONFIG) --out $(IR_SWEEP_DIR) --jobs $(IR_SWEEP_JOBS))
+
 # every own check, a failure passing only while tb/pending lists it
-OWN_CHECKS := four_state_sim slvt_share scan_shift_sim hold_buffers
+OWN_CHECKS := four_state_sim slvt_share scan_shift_sim hold_buffers ir_sweep
 
 checks:
 	@status=0; for key in $(OWN_CHECKS); do \
@@ -50,7 +67,8 @@ checks:
 # the same on a metal-only change's layout and its patched RTL
 ifneq ($(ECO_NAME),)
 ECO_CHECK_SETTINGS = FOUR_STATE_RTL="$(ECO_RTL_FILES)" FOUR_STATE_NETLIST=$(ECO_NETLIST) \
-	SLVT_DESIGN=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST) HOLD_BUFFER_DESIGN=$(ECO_DEF)
+	SLVT_DESIGN=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST) HOLD_BUFFER_DESIGN=$(ECO_DEF) \
+	IR_SWEEP_CONFIG=signoff/$(TOP)_$(ECO_LAYOUT).toml IR_SWEEP_DIR=$(BUILD)/ir_sweep_$(ECO_LAYOUT)
 
 checks-eco: $(ECO_COPY)/applied.txt
 	@status=0; for key in $(OWN_CHECKS); do \

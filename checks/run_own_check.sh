@@ -20,6 +20,7 @@ case $key in
   slvt_share) target=check-slvt ;;
   scan_shift_sim) target=check-scan ;;
   hold_buffers) target=check-hold-buffers ;;
+  ir_sweep) target=ir-sweep ;;
   *)
     echo "$key: FAIL, no such check of the project" >&2
     exit 1
