@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # (76.38 to 76.95 um, 30.21 to 30.78 um), where only the gaps between its pins
 # count; with 10% kept in hand on M4 it ended with none (run 21).
 set_global_routing_layer_adjustment M4 0.10
+# M7 carries a fifth of its tracks. With the egress change and the port
+# gates' driver copies, the 800 MHz layout's second route ended with one M7
+# edge over by one track (101.46, 209.76 um), where the router still had
+# free tracks, so M7 keeps 10% in hand.
+set_global_routing_layer_adjustment M7 0.10
 
 # M6 is the only horizontal layer over the SRAMs, which block M1 to M4, so
 # every net that crosses the SRAM column east to west takes it there, between
