@@ -65,6 +65,10 @@ $(LIB_DIR)/removed.txt: $(LIB_DIR)/inputs.sha
 
 lib: $(LIB_DIR)/removed.txt
 
+# The Liberty and LEF files come with the list of removed cells.
+$(LIB_DIR)/asap7_restricted_%: $(LIB_DIR)/removed.txt
+	@test -f $@ || { echo "$@: the library step wrote no such file"; exit 1; }
+
 # No stage's netlist or layout may hold a removed cell; stages add theirs to
 # BANNED_CHECKED.
 BANNED_CHECKED = $(SYNTH_NETLIST)
