@@ -239,11 +239,13 @@ spare-eco: $(SPARE_ECO_GDS)
 # folder): every endpoint by class of path at SS, and the worst paths with
 # their clock latencies and logic, timed again with that run's parasitics.
 # PATHS_PERIOD_PS times the layout at another grade's core period, and
-# PATHS_TO keeps the paths to the pins that it names.
+# PATHS_FROM and PATHS_TO keep the paths from the instances and to the pins
+# that they name.
 SIGNOFF_RUN ?= build/signoff/$(CONFIG)
 PATHS_PERIOD_PS ?=
+PATHS_FROM ?=
 PATHS_TO ?=
-PATHS_NAME := $(if $(PATHS_TO),worst_paths_to_SS,worst_paths_SS)
+PATHS_NAME := $(if $(PATHS_FROM)$(PATHS_TO),worst_paths_chosen_SS,worst_paths_SS)
 
 .PHONY: slack-classes worst-paths placed-repair
 
@@ -253,7 +255,7 @@ slack-classes:
 worst-paths: $(ROUTED_DEF)
 	@mkdir -p $(PNR_DIR)/reports
 	$(call pnr_run_with,worst_paths,$(if $(PATHS_PERIOD_PS),CORE_PERIOD_PS=$(PATHS_PERIOD_PS)) PATHS_CORNER=SS PATHS_COUNT=40 PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/SS.spef \
-		PATHS_TO="$(PATHS_TO)" PATHS_OUT=$(PNR_DIR)/reports/$(PATHS_NAME).rpt,$(PNR_DIR)/worst_paths.log)
+		PATHS_FROM="$(PATHS_FROM)" PATHS_TO="$(PATHS_TO)" PATHS_OUT=$(PNR_DIR)/reports/$(PATHS_NAME).rpt,$(PNR_DIR)/worst_paths.log)
 	python3 flow/path_stages.py $(PNR_DIR)/reports/$(PATHS_NAME).rpt --count 20
 
 # setup repair of the placed design with ideal clocks, as a measurement of

@@ -20,15 +20,22 @@ read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# the worst path of each of the most failing endpoints, worst first, or to
-# the pins that PATHS_TO names
+# the worst path of each of the most failing endpoints, worst first, or
+# from the instances that PATHS_FROM names to the pins that PATHS_TO names
 set ends {}
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+  set starts [get_cells $::env(PATHS_FROM)]
+  if {[llength $starts] == 0} {
+    error "worst paths: no instance matches $::env(PATHS_FROM)"
+  }
+  lappend ends -from $starts
+}
 if {[info exists ::env(PATHS_TO)] && $::env(PATHS_TO) ne ""} {
-  set ends [get_pins $::env(PATHS_TO)]
-  if {[llength $ends] == 0} {
+  set finishes [get_pins $::env(PATHS_TO)]
+  if {[llength $finishes] == 0} {
     error "worst paths: no pin matches $::env(PATHS_TO)"
   }
-  set ends [list -to $ends]
+  lappend ends -to $finishes
 }
 report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$ends \
   -fields {fanout capacitance slew net} -digits 1 > $out
