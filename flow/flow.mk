@@ -276,6 +276,7 @@ KLAYOUT_TECH := $(PNR_DIR)/klayout.lyt
 CELL_GDS_FILES := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(KLAYOUT_TECH): $(KIT)/KLayout/asap7.lyt $(TECH_LEF) $(PNR_LEF_FILES)
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $@ \
 		--lef-files $(TECH_LEF) $(PNR_LEF_FILES) --reference-dir $(PNR_DIR)
 
@@ -445,7 +446,7 @@ layout-800:
 layout-1ghz:
 	$(MAKE) --no-print-directory GRADE=1ghz $(TOP_LAYOUT_FILES)
 
-TOP_LAYOUT_FILES = gds route synth handoff
+TOP_LAYOUT_FILES = route gds synth handoff
 
 # Sign-off of one grade's routed block, then the project's own checks and
 # proofs. Each runs whatever the others report, and any failing fails the
