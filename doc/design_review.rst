@@ -760,8 +760,13 @@ The grade's plan (section The 1 GHz grade of the plan) was read against the
 requirements and the grade's limits alone, with no RTL, bench, script or
 run, and worked through case by case. The budgets, the egress pin paths, the
 port-register window, the 5-cycle acknowledge and the slot lookup at T2 held.
-H1 to H5 are what the read found. The changes are planned, not built, so
-each is covered by a test or run that the grade will add.
+H1 to H5 are what the read found. The grade was then built with one of the
+planned changes (the egress readies), so H1, H2 and H4 concern changes that
+stay out, and their fixes are kept in the plan for a later grade. H6 to H11
+come from a second read, of the tree steps that the grade's layout added to
+the plan (driver copies for port-register gates, the gated-branch check, the
+pre-route port check and the M7 reserve), worked through on the layouts of
+run 41 with the tree logs and the clock reports.
 
 .. list-table::
    :header-rows: 1
@@ -783,8 +788,9 @@ each is covered by a test or run that the grade will add.
        bit that enables the write. The macro-enable table and the bench's
        rules allow the extra reads, and the counter model's T3 gets faulted
        writes and syncs with no slot.
-     - counter model with faults at T3; a bench case of a faulted write
-       followed by a sync and by a write of its slot (with the grade's RTL)
+     - not built: the speculative read moves CNT0's read cycle, which the
+       locked bench holds, and the grade met the class without it (run 41);
+       the fix stays in the plan
    * - H2
      - The pipelined B match kept only the match requests. A B of ID 4 with
        OKAY is granted in the cycle when the next B (ID 9, SLVERR) is in
@@ -797,8 +803,9 @@ each is covered by a test or run that the grade will add.
        flops). The macro-enable table, the bench's rule and the counter
        model take three cycles, with the model passing at 5 and failing at
        4.
-     - counter model; bench cases of back-to-back Bs of one ID and of an
-       OKAY followed by an error (with the grade's RTL)
+     - not built: the pipelined match moves CNT1's read to three cycles
+       after the B, which the locked bench holds at two, and the grade met
+       the class without it (run 41); the fix stays in the plan
    * - H3
      - At 1 GHz each macro draws 5 mW and the logic 1.25 times as much, so
        the worst drop of 1.68% on VDD becomes about 2.1%, over the block's
@@ -807,8 +814,9 @@ each is covered by a test or run that the grade will add.
      - The grade runs the eighteen bump alignments with its own power, and
        the split is agreed again with the top level or the M8 straps over
        CNT0 and CNT1 are widened, with the M9 pins unchanged.
-     - sign-off drop check under the grade's limits; the alignment sweep
-       in the grade's run record
+     - sign-off's drop check under the grade's limits (1.27% VDD, 0.98%
+       VSS, run 40) and the alignment sweep, ``make GRADE=1ghz ir-sweep``
+       (run 41)
    * - H4
      - The plan said both that the 800 MHz part keeps release 1.4 with
        nothing to sign off again and that the grade's RTL replaces it.
@@ -819,12 +827,72 @@ each is covered by a test or run that the grade will add.
      - The 800 MHz part stays release 1.4 until the grade's RTL is signed
        off at 800 MHz. The SEC-DED stage and ``WBANK_DEPTH`` become
        parameters set for each grade.
-     - bench and mutant draws in both configurations; sign-off of both
-       grades
+     - one RTL for both grades without the SEC-DED stage; the locked bench
+       at 1.25 and 1.0 ns, the mutant draws, and sign-off of both grades'
+       layouts (run 41)
    * - H5
      - By the plan's own estimate the TLB sweep step's write enable, which
        starts at the TLB's read data, needs 770 ps against 730 ps at 1 GHz.
      - minor
      - None in the RTL, because run 36 met every class. The plan names the
        path, and the grade's run record checks it.
-     - sign-off setup at SS on the grade's layout
+     - ``make worst-paths`` on the grade's layout: +62.0 ps to the TLB's
+       gate enable from the held address, +134.9 ps from the read data
+       (run 40)
+   * - H6
+     - The driver copy is also given to gates that the leaf step already
+       lifted, and is kept for any gain. At 800 MHz the AW input gate gets
+       a copy of a level-5 buffer for 1.6 ps, and at 1 GHz the data gate's
+       copy gains 1.3 ps, less than the 2 to 11 ps by which predictions
+       miss.
+     - minor
+     - Skip gates and drivers that the leaf step moved, and keep a copy
+       only for a gain of at least 5 ps. Not made in this release, whose
+       layouts met every limit.
+     - the tree log lines in run 41
+   * - H7
+     - The tree predicts leads against a mean that includes the ring
+       clock's registers and is taken before any move. The clock report
+       measures after repair against the core registers' mean. Measured
+       leads came 2.0 to 2.5 ps above the prediction, so a group accepted
+       at 29.6 ps can fail the report.
+     - minor
+     - Take the tree's mean from core-clock registers only and measure
+       again after the moves, or stop the climb 3 ps short. Not made in this
+       release. The pre-route margins are 2.4 ps (1 GHz) and 6.0 ps
+       (800 MHz).
+     - ``make clock-report`` on both grades (run 41)
+   * - H8
+     - The gated-branch step takes a gate for a port gate by its first
+       register. The 1 GHz data gate, 115 of 120 registers on ports, is
+       judged as a data branch because its first register is not.
+     - minor
+     - Use the port step's own test (three quarters on ports), or skip the
+       gates that the port step handled. Not made; the gate is early, so
+       the step leaves it.
+     - the tree log (159 gates compared at 1 GHz, 158 at 800 MHz)
+   * - H9
+     - The gated-branch step compares means at SS only, against registers
+       that may themselves be gated, and never looks at hold out of the
+       branch at FF. A branch 12 ps late with a 20 ps level above would be
+       moved to 8 ps early, taking about 12 ps of hold from its paths at FF.
+       At 800 MHz seven gates stay 10.1 to 11.4 ps late, and the step fails
+       on nothing.
+     - minor
+     - Decide on the slack into and out of the branch at SS and FF, restrict
+       the fed registers to ungated ones, and fail above a bound such as
+       25 ps. Not made; no gate was moved on either grade.
+     - the tree log; sign-off hold on both grades (run 41)
+   * - H10
+     - The plan's tree figures were those of release 1.4's RTL, not of the
+       layouts built from the release's RTL.
+     - minor
+     - The plan gives both, naming runs 40 and 41.
+     - runs 40 and 41
+   * - H11
+     - The tree's summary line counts neither the gate loop's registers
+       nor its copies apart from the leaf copies.
+     - minor
+     - Count each loop apart. Not made in this release, since the line
+       feeds no check.
+     - the tree log

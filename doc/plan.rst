@@ -2020,12 +2020,14 @@ The 1 GHz grade
 ===============
 
 The 1 GHz grade is the same block with the core clock at 1.0 ns. Function,
-outline, pins, macros and names stay those of release 1.4, and so do the
-ring clock (5 ns) and scan shift (10 ns). Its limits are the specification's
-for the grade, and its sign-off settings (``signoff/smmu_write_1ghz.toml``)
-differ from the release's only in the limits, the design description with the
-1.0 ns clock, and the constraints' core period (``CORE_PERIOD_PS`` of 1000).
-The grade is planned here and not yet built.
+cycles, outline, pins, macros and names are those of the 800 MHz part, and
+so are the ring clock (5 ns) and scan shift (10 ns). Both grades are built
+from one RTL and one flow in one checkout: ``make GRADE=1ghz`` builds the
+grade in ``build/1ghz/`` and ``make`` the 800 MHz part in ``build/``, and
+``make signoff`` builds and signs off both. The grade's sign-off settings
+(``signoff/smmu_write_1ghz.toml``) differ from the 800 MHz part's in the
+limits, the design description with the 1.0 ns clock, the constraints' core
+period (``CORE_PERIOD_PS`` of 1000), the layout files and the goals.
 
 Budgets
 -------
@@ -2053,130 +2055,104 @@ flops, 652 ps after a macro and 767 ps before one. A macro gate's enable has
 the register that launches it. The registers on port paths must stay within
 50 ps of the mean clock arrival, against 62.5 ps at 800 MHz.
 
-Where release 1.4 stands
-------------------------
+What was built
+--------------
 
-Release 1.4's layout misses the grade by 189.9 ps at SS, on 401 endpoints,
-and meets it at TT and FF. Hold, port skew (41.6 ps) and clock slew pass
-(run 35). The unchanged RTL taken through the release flow at 1.0 ns
-(run 36) comes out at +30.0 ps at SS with every class met, 2% more cell area
-and 5.5% SLVT. Synthesis and sizing at the grade's period therefore recover
-most of the miss, and the plan's changes are aimed at the causes that the
-release layout shows, so that the grade has margin and keeps the rule that
-an egress input goes only to a flop.
-
-Run 35's paths share one pattern. They start at a register clocked 5 to
-37 ps after the mean and end at a register clocked before the mean, or at a
-clock gate clocked 80 to 166 ps before its launching register, which the
-gate's setup of about 75 ps adds to. The logic in them is one cycle's work at
-800 MHz that the grade has to split, restructure or move.
-
-Changes by class
-----------------
-
-Gains are the expected improvement of the class's worst slack at SS, from
-run 35's paths. Costs are estimates at the grade's period. Where the same
-RTL is used at 800 MHz, the cells and area are the same there and the power
-is four fifths of the figure given.
+Release 1.4's layout missed the grade by 189.9 ps at SS (run 35), and its
+RTL taken through the flow at 1.0 ns met every class by +30.0 ps (run 36).
+Synthesis, sizing and the Vt mix at the grade's period recover the rest, so
+the grade keeps release 1.4's RTL with one change, and the layout's own
+reports decided what else was needed (run 40).
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 9 27 27 20
+   :widths: 22 12 36 30
 
    * - Class
-     - Run 35
-     - Cause
-     - Change
-     - Gain and cost
+     - Release 1.4 at 1.0 ns (run 35)
+     - What the grade does
+     - Result
    * - Tracker B match, into the response gate and the completion slot
      - -189.9 ps
-     - The registered B is compared with all 48 tracker IDs, the oldest
-       outstanding match is found from the head, and the grant drives the
-       response gate's enable and a 48-way slot select, in one cycle.
-     - Pipelining. Register the 48 match requests in the cycle after the B
-       register, with the B's response and a valid bit beside them, and find
-       the oldest in the next cycle from the registered requests, masked by
-       the previous cycle's grant. The response gate is enabled by the
-       registered "any request", not by the grant, and writes the delayed
-       response.
-     - About 300 ps (the compare leaves the path). 51 flops and about 60
-       cells, 20 um2, under 0.1 mW. One more cycle from B to the completion
-       report, so CNT1 is read three cycles after the B, not two.
+     - Synthesis and repair at 1.0 ns. The pipelined match of the plan
+       (finding H2) is not built.
+     - met in every grade run
    * - Completion count update and sync compare, CNT1 write data
      - -185.9 ps
-     - The bypass choice (write slot against read slot) selects all 64 bits
-       of the count before the increment and the four 64-bit limit compares.
-     - Logic restructured, latency kept. Register the bypass choice one cycle
-       early, from the slots that are registered now. Compare both
-       candidates (the macro's read data and the last written count) with
-       each limit and increment both, and let the registered choice select
-       the results.
-     - About 120 ps. Four more 64-bit compares and one more increment, about
-       700 cells, 80 um2, 0.3 mW.
+     - Synthesis and repair at 1.0 ns. The restructured update is not built,
+       since the class is neither failing nor within 20 ps of failing.
+     - met in every grade run
    * - CNT0 read gate and address
      - -147.8 ps
-     - The read enable waits for T3's fault checks and the sync's slot
-       lookup, and the read gate is clocked 166 ps before the T3 pointer.
-     - Retiming. Read the issue count whenever T3 holds a write or a sync,
-       and let the fault and the slot hit gate the write a cycle later. The
-       bypass choices of CNT0 (issue after issue, snapshot after issue)
-       take the same registered "write without fault" bit, so that a read
-       with no write behind it is never bypassed. Look up a sync's slot at
-       T2 and register it.
-     - About 250 ps on the enable, 150 ps on the address. A few extra reads
-       on faults and unmatched syncs, under 0.1 mW. 8 flops.
+     - Synthesis and repair at 1.0 ns. The speculative read (finding H1) is
+       not built.
+     - met in every grade run
    * - Buffer read and SEC-DED
      - -128.2 ps
-     - Synthesis mapped the syndrome's three-input XORs to FAx1 sums, 100
-       to 125 ps each, and the gated ``decode_beat`` is clocked 50 ps after
-       the ungated output register.
-     - Synthesis at the grade's period (run 36 met the class by 64.1 ps).
-       The tree balances the decode gate's branch against the output
-       register (section Tree for the grade).
-     - 190 ps in run 36. No RTL cost. If the layout still misses, the
-       syndromes and double-error flags get a register stage, at 640 flops,
-       one more cycle of W latency and an eighth bank entry (see below).
-   * - Context lookup into the translation pipeline, CTX address, walker,
-       TLB hit, TLB address, translation
+     - Synthesis at 1.0 ns, and the tree's check of gated branches (below).
+       No register stage, so ``WBANK_DEPTH`` stays 7.
+     - met in every grade run
+   * - Context lookup, walker, TLB, translation
      - -115.4 to -28.4 ps
-     - Sized for 1.25 ns.
-     - Synthesis and repair at the grade's period.
-     - Met in run 36 by 41 to 118 ps. No RTL cost. The TLB sweep step's
-       write enable, which starts at the TLB's read data, is estimated at
-       about 40 ps short (180 + 590 ps against 730 ps) but met in run 36,
-       so the grade's run record checks it.
+     - Synthesis and repair at 1.0 ns.
+     - met; the TLB sweep step's write enable is given in run 40 (finding H5)
    * - Egress ready inputs
      - -23.5 ps
-     - ``egr_awready`` and ``egr_wready`` reach the AW queue and bank counts
-       through the load enable, the pop and the count's adder.
-     - Logic restructured (section The egress pins at 1 GHz).
-     - About 100 ps. About 40 cells.
+     - The counts and read pointers restructured (section The egress pins
+       at 1 GHz).
+     - the worst class of runs 36 and 40 before the change
    * - Core reset input
      - -17.2 ps
-     - ``rst_core_n`` reaches the walker's read valid through the reset
-       logic of the read master.
-     - Synthesis at the grade's period (+54.8 ps in run 36).
-     - No cost.
+     - Synthesis at 1.0 ns.
+     - met
+
+The three changes that would move cycles (the CNT0 retiming, the pipelined
+B match and the SEC-DED stage with an eighth W bank entry) stay out, because
+the locked bench holds the cycles at the ports and of every macro access (for
+example CNT1 read two cycles after an egress B) and the grade met every class
+without them. With one RTL, the top level takes either grade unchanged.
 
 Tree for the grade
 ------------------
 
 The tree keeps release 1.4's structure: the macro pins behind their
 ICGx8DC gates, the macros' lead, and the port registers clocked ahead of the
-mean. Two settings change. The port registers climb only as far as keeps
-the earliest within 30 ps of the mean at SS, against 40 ps now, so that
-routing's 15 ps of movement stays inside the 50 ps window. With 40 ps, run
-36's routed trial came to 47.8 ps at SS. The gated branches
-of the data path (the decode, held-beat and output gates) are balanced to the
-ungated registers that they feed, since run 35 found the decode branch 50 ps
-late. The hold buffers that the smaller lead brings back are counted against
-the 3,000 ceiling in the run record.
+mean. At 1 GHz the port registers climb only as far as keeps the earliest
+within 30 ps of the mean at SS on the placement's wires (``PORT_LEAD_LIMIT_PS``,
+40 ps at 800 MHz), so that routing's movement stays inside the 50 ps window.
+The clock report holds them to the same 30 ps after repair, before routing.
+
+The smaller lead brought back hold buffers. On release 1.4's RTL the
+grade's layout had 3,079, against the ceiling of 3,000, 1,553 of them on the
+W input registers, whose gate could not climb a whole level (32 ps at SS)
+without passing the limit (run 40). A port-register gate in that case now
+gets a copy of its driver of its own, placed beside it and fed from the
+level above. The copy drives one pin in place of the driver's other loads,
+so the gate leads by part of a stage, and it is kept only if the earliest
+register stays within the limit and leads more than before. On that RTL the
+W input gate gained 6 ps, the read master's data gate 16 ps, and the hold
+buffers fell to 2,305 (run 40).
+
+With the egress change the trees came out differently (run 41). At 1 GHz
+the W input gate climbs a whole level (21.6 ps predicted), and the data
+gate's copy gains 1.3 ps. At 800 MHz the AW input gate's copy gains 1.6 ps
+and the data gate's 16.3 ps. The grades end with 2,771 and 2,652 hold
+buffers. The review of these steps (findings H6 to H11) found that copies
+with gains under the prediction's error are kept, and that the tree's mean
+includes the ring clock's registers, which the clock report's does not.
+
+A gated branch whose registers arrive more than 10 ps after the registers
+that they feed climbs toward them, since run 35 found the decode branch
+50 ps late. On both grades' trees the decode, held-beat and output gates lie
+within a few ps of the registers that they feed, and no gate was moved:
+the latest branch was 8.1 ps late at 1 GHz and 11.4 ps at 800 MHz, where a
+whole level would overshoot (run 41).
 
 The egress pins at 1 GHz
 ------------------------
 
 Every egress output still comes straight from a flop in the east strip, and
-every egress input still goes only to flops, gate enables and mux selects of
+every egress input now goes only to flops, gate enables and 2:1 selects of
 values that flops already hold.
 
 .. list-table::
@@ -2191,15 +2167,17 @@ values that flops already hold.
      - 100 + 1.05 x (10 + 45) = 158 ps, plus up to 50 ps of port-register
        skew
    * - ``egr_bvalid``, ``egr_bid``, ``egr_bresp``
-     - Input buffer and wire into the B register, as now.
+     - Input buffer and wire into the B register.
      - 1.05 x (40 + 20) + 35 = 98 ps
    * - ``egr_awready``, ``egr_wready``
      - The input buffer and the buffers along the strip, then only the
-       output registers' gate enables and one 2:1 select on each of the AW
-       queue's read pointer and count, the bank's read pointer and count,
-       and the credit flop. Each count keeps its value and its value less
-       one in flops, with the push of the cycle added before the select, so
-       the ready chooses between two values that are already formed.
+       output registers' load and gate enables and one 2:1 select on each of
+       the AW queue's read pointer, count, count less one and non-zero flag,
+       the same four of the W bank, and the credit flop. Each count keeps its
+       value and its value less one in flops, and the push of the cycle
+       chooses the candidates before the ready's select, so the ready chooses
+       between values that are already formed. Each read pointer keeps its
+       successor.
      - Flops: 1.05 x (40 + 60 + 20 + 30) + 35 = 193 ps. Gate enables:
        1.05 x (40 + 60 + 20) + 75 setup + 60 gate lead = 261 ps
 
@@ -2209,57 +2187,31 @@ the same cycle, and one that is not stays on the pins.
 Latencies
 ---------
 
-The specification's fixed latencies stay. The counter update with its bypass
-still takes one cycle, because the restructured update keeps the read, the
-choice and the write in the same cycles. One beat a cycle on hits is
-unchanged, because no change touches the data path's credit loop. The
-pipelined B match adds one cycle from a B at the port to the completion
-report, so the acknowledge comes 5 cycles after the B without contention,
-against the specification's bound of 6 (section Syncs and counters gives 4
-today). The interface specification states the bound, not the 4 cycles, so
-no figure of it moves. The macro-enable table, the bench's rule that CNT1 is
-read two cycles after an egress B, and the counter model's completion path
-move by the same cycle (CNT1 read three cycles after the B, and the model
-passing at 5 cycles and failing at 4). So does the table's CNT0 rule, which
-now allows a read for a faulted write or an unmatched sync. If the SEC-DED stage of the table above is needed,
-the W data path gains a cycle, the credit round trip grows from 7 to 8
-cycles, and ``WBANK_DEPTH`` must become 8 to keep one beat a cycle. No other
-latency that the interface specification states moves with the grade.
+Every latency of the 800 MHz part stays, in cycles: the counter update with
+its bypass takes one cycle, hits carry one beat a cycle, and the acknowledge
+comes 4 cycles after the last B without contention (bound 6).
 
-One layout for both grades
---------------------------
+Layouts
+-------
 
-A layout signed off at 1 GHz also meets the 800 MHz limits: every port has
-more room inside at 1.25 ns, the port-register window is wider (62.5 ps),
-and 4 mW in each macro drops less than 5 mW. Release 1.4's goals are another
-matter. Run 36's layout has 11,269.7 um2 of cells, 31 um2 under the goal of
-11,300 um2, and the changes above add about 100 um2 more, so one layout at
-both grades would miss the area goal by about 70 um2 (an estimate) unless
-the grade's layout recovers area elsewhere. Its power at 800 MHz would rise
-by about 2% over release 1.4's 68.56 mW from the larger cells and the SLVT
-share (5.5% against 1.3%), about 70 mW against the goal of 72 (an
-estimate).
-
-A layout of each grade keeps release 1.4 as the 800 MHz part, with its
-goals met, and costs a second layout, sign-off and hand-off package for the
-grade. One layout for both saves that work, costs about 2% of power and
-area in every 800 MHz block, and needs the area goal moved or recovered. The
-grade is therefore planned as a layout of its own. The 800 MHz part stays
-release 1.4, RTL and layout, until the grade's RTL has also been signed off
-at 800 MHz. Only then are both built from one RTL, with the SEC-DED stage and
-``WBANK_DEPTH`` as parameters set for each grade, so that the 800 MHz part
-never carries the stage, its 640 flops and the eighth bank entry (about
-440 um2, which would put it 290 um2 over its goal).
+Each grade has a layout of its own, from the same floorplan (release 1.1's
+outline, macro places, pins and M9 straps), so both abstracts equal release
+1.1's. The 800 MHz part takes the grade's RTL change and tree steps with its
+own settings, and is held to release 1.4's goals (72 mW, 11,300 um2 of cells,
+3,000 hold buffers). The grade is held to 90 mW (release 1.4's goal taken to
+1.0 ns) and 11,400 um2 (run 36's cells with room for the egress change), and
+to the same 3,000 hold buffers. Hold repair keeps no reserve in both.
 
 Power and drop
 --------------
 
 At 1 GHz every macro is taken at 5 mW, and the logic's dynamic power rises
-by 1.25 for the same activity a cycle. Run 21's worst drop of 1.68% on VDD,
-at the register files, therefore scales to about 2.1% (an estimate), within
-the specification's 3% for the block alone but over the block's share of 2%
-in the integration notes, where the top keeps 1%. The grade's layout runs
-the eighteen bump alignments again with its own power. Either the split is
-agreed again with the top level in the integration notes, or the M8 straps
-and vias over CNT0 and CNT1 get more capacity, with the M9 pitch and pins
-unchanged for the top.
+by 1.25 for the same activity a cycle. The plan estimated about 2.1% of drop
+on VDD from run 21's worst alignment, over the block's 2% share of the 3% in
+the integration notes (finding H3). The grade's layout at the sign-off feed
+points gave 1.27% on VDD and 0.98% on VSS at 85.9 mW (run 40), because
+release 1.4's gating lowered the register files' power. The eighteen
+alignments are run again on the grade's layout by ``make GRADE=1ghz
+ir-sweep``. If the worst were over 2%, the M8 straps and vias over CNT0 and
+CNT1 would be widened, with M9 and the pins unchanged. A drop between 2% and
+3% passes sign-off and still stands as a miss against the integration notes.

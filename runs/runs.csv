@@ -40,3 +40,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 37_shift_survivors,2026-12-24 07:17,"function checks (design and bench; make bench; broken copies at core_reset seeds 1 to 3; make mutant-proofs; mutants at seeds 4 and 2)",,,,,,,,,f008b16,"bench only: scan shift keeps the walk cache and counter arrays busy (10 to 61 enabled cycles a window in the broken copies, was 1 to 5); seed-2 mutant 20 caught, draw 27 of 30 and 19 of 20; seed-4 survivor 99 proved equal with the pipeline guarantee; count compare guarantee proved only at tracker depth 6"
 38_bench_before_grade,2026-12-24 09:50,"function checks (make bench at 1.25 and 1.0 ns; make bench-broken, 16 copies; sign-off design, bench, coverage and mutants at the default draw and seeds 2 to 4; the grade's bench at 1.0 ns; .ci/run on a clean clone)",,,,,,,,,2da6715,"bench only, RTL of release 1.4: late readers of all ten macros caught with the existing traffic (G5); bounds named from the specification, two tightened; ring at varied phases against the core; retimed egress and translation copies pass; draws 29/27/28/30 of 30 and 17/19/18/18 of 20; coverage 99.69% lines, 99.66% branches; gatesim 24 of 24 on both netlists; CI 12.4 min"
 39_count_compare_depth,2026-12-24 15:11,"function checks (make mutant-proofs, with the count compare guarantee split into sync unit, tracker and age-test proofs)",,,,,,,,,5acdd5d,"proofs only: count compare guarantee proved at tracker depth 48, each sync entry 45 to 85 s and the tracker reports 113 s by k-induction; the counting step that joins the tracker's per-entry facts to the sync unit's counts is reasoning; four new broken copies fail at their assertions"
+40_grade_layout,2026-12-24 14:20,"12_eco and final, grade in build/1ghz (layouts a and b on release 1.4's RTL); sign-off's timing groups, power and IR under the grade's configuration",30.0,0,3.8,0,0,24641,59.71,2305,59bea42 and ee78508,"lead limit 30 ps: +31.0 ps SS, 3,079 hold buffers (a); driver copy for port-register gates: +30.0 ps SS, hold +3.8 FF, port registers 29.5 ps of 50, 2,305 hold buffers, 85.9 mW, drop 1.27% VDD 0.98% VSS (b); TLB sweep enable +62.0 ps; 800 MHz with the egress change overflowed one M7 track, fixed by a 10% M7 reserve"
