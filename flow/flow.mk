@@ -105,14 +105,17 @@ $(PNR_DIR)/layout_routed.png: $(ROUTED_DEF) flow/picture.tcl
 	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTED_DEF) PICTURE_FILE=$@ \
 		openroad -no_init -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || { tail $(PNR_DIR)/picture_routed.log; exit 1; }
 
-# the routed layout, a small copy for the README, and the cells' density per bin
-doc/images/layout.png: $(PNR_DIR)/layout_routed.png
+# the routed layout, a small copy for the README, and the cells' density per
+# bin; the 1 GHz grade's names end in _1ghz
+IMAGE_SUFFIX := $(if $(GRADE),_$(GRADE))
+
+doc/images/layout$(IMAGE_SUFFIX).png: $(PNR_DIR)/layout_routed.png
 	convert $< -resize x1300 -colors 128 -strip $@
 
-doc/images/layout_small.png: $(PNR_DIR)/layout_routed.png
+doc/images/layout_small$(IMAGE_SUFFIX).png: $(PNR_DIR)/layout_routed.png
 	convert $< -resize 360x -colors 64 -strip $@
 
-doc/images/density.png: $(ROUTED_DEF) flow/density_picture.py
+doc/images/density$(IMAGE_SUFFIX).png: $(ROUTED_DEF) flow/density_picture.py
 	python3 flow/density_picture.py $(ROUTED_DEF) $@ --lef $(PNR_LEF_FILES)
 
 # floorplan and scan targets held against the placed design, and the spare
