@@ -11,6 +11,56 @@ behaviour are specified in *smmu_write interface*, and the floorplan and
 budgets are derived in *smmu_write: stage-2 write translation block*, sections
 Floorplan and Timing budgets.
 
+Speed grades
+============
+
+The block comes in two speed grades with the same RTL, function, cycles,
+outline, pins, macros and M9 supply pins, so a top can take either copy in
+the same place. Each grade has its own layout and hand-off package, built by
+``make handoff`` (800 MHz, in ``build/handoff/``) and ``make GRADE=1ghz
+handoff`` (1 GHz, in ``build/1ghz/handoff/``). Use the constraints, timing
+models, netlist, parasitics and GDS of one package together, and never mix
+files of the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - 800 MHz
+     - 1 GHz
+   * - ``clk_core`` period in ``func``
+     - 1.25 ns
+     - 1.0 ns
+   * - Outside budgets: ``egr_*``, ``rdm_*`` and ``inv_*``, ``ing_*``,
+       ``rst_core_n`` and test
+     - 812, 560, 500, 625 ps
+     - 650, 448, 400, 500 ps
+   * - Port registers from the mean at SS, limit
+     - 35.5 ps, 62.5 ps
+     - 32.8 (the flow's extraction) ps, 50 ps
+   * - Power on the bench workload, 4 mW (800 MHz) or 5 mW (1 GHz) a macro
+     - 68.7 mW
+     - 85.9 (run 40, on release 1.4's RTL) mW
+   * - Static drop at the sign-off feed points, VDD and VSS
+     - 1.01%, 0.78%
+     - 1.27%, 0.98% (run 40)
+   * - Constraints (``sdc/``) and timing models (``liberty/``)
+     - period 1.25 ns
+     - period 1.0 ns
+
+Every delay in a package's ``sdc/`` files is resolved at its grade's period,
+and its Liberty files are written from its layout under those constraints.
+The ring (5 ns) and scan shift (10 ns) are the same in both. The block's
+share of the chip's 3% drop is 2% in both grades, which leaves the top 1% a
+rail, and the grade's drop is measured at the same eighteen bump alignments
+as the 800 MHz part's (``make GRADE=1ghz ir-sweep``).
+
+The simulation models in ``sim_models/`` hold each SRAM's read data until its
+next read, as the kit's views do. The bench's late-read checks rely on that:
+a macro whose outputs change after a read, other than by the next read,
+must be checked again against the bench before it replaces a model.
+
 Release 1.2
 ===========
 

@@ -1,19 +1,19 @@
 name,figure,value
-smmu_write,bench_cycles,6853
+smmu_write,bench_cycles,6892
 smmu_write,bench_hit_beats_per_cycle,1
 smmu_write,bench_sync_ack_cycles,4
 smmu_write,bench_walk_reads_cache_off,72
 smmu_write,bench_walk_reads_cache_on,16
-smmu_write,cell_area_um2,11052.3
+smmu_write,cell_area_um2,11044.7
 smmu_write,core_area_um2,41264.9
 smmu_write,die_area_um2,42494.3
 smmu_write,excepted_endpoints,1284
 smmu_write,exceptions,11
-smmu_write,hold_slack_ns,0.003817
+smmu_write,hold_slack_ns,0.003274
 smmu_write,max_delays_ns,11.25
 smmu_write,period_ns,1.25
-smmu_write,power_mw,68.556
-smmu_write,setup_slack_ns,0.060126
-smmu_write,synth_cells,50617
-smmu_write,timed_endpoints,87055
-smmu_write,wire_length_um,628772
+smmu_write,power_mw,68.7101
+smmu_write,setup_slack_ns,0.059723
+smmu_write,synth_cells,50685
+smmu_write,timed_endpoints,87135
+smmu_write,wire_length_um,624937
