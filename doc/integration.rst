@@ -38,18 +38,19 @@ files of the two.
      - 650, 448, 400, 500 ps
    * - Port registers from the mean at SS, limit
      - 35.5 ps, 62.5 ps
-     - 32.8 (the flow's extraction) ps, 50 ps
+     - 32.9 ps, 50 ps
    * - Power on the bench workload, 4 mW (800 MHz) or 5 mW (1 GHz) a macro
      - 68.7 mW
-     - 85.9 (run 40, on release 1.4's RTL) mW
+     - 85.65 mW
    * - Static drop at the sign-off feed points, VDD and VSS
      - 1.01%, 0.78%
-     - 1.27%, 0.98% (run 40)
+     - 1.27%, 0.97%
    * - Constraints (``sdc/``) and timing models (``liberty/``)
      - period 1.25 ns
      - period 1.0 ns
 
-Every delay in a package's ``sdc/`` files is resolved at its grade's period,
+Figures are sign-off's on the layouts of release 1.5 (run 41). Every delay in
+a package's ``sdc/`` files is resolved at its grade's period,
 and its Liberty files are written from its layout under those constraints.
 The ring (5 ns) and scan shift (10 ns) are the same in both. The block's
 share of the chip's 3% drop is 2% in both grades, which leaves the top 1% a

@@ -34,33 +34,39 @@ the SRAMs are estimates.
 
 | Target | Required (800 MHz / 1 GHz) | 800 MHz | 1 GHz |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns / 1.0 ns | +59.7 ps slack (func) | not yet judged (run 41) |
-| Hold, 8 ps uncertainty, every corner | met | +3.3 ps at FF (func and shift) | not yet judged (run 41) at FF |
-| Ring clock 200 MHz, scan shift 100 MHz | met | met; shift setup slack 3.94 ns, `scan_en` timed | not yet judged (run 41) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns / 1.0 ns | +59.7 ps slack (func) | +33.8 ps slack (func) |
+| Hold, 8 ps uncertainty, every corner | met | +3.3 ps at FF (func and shift) | +1.4 ps at FF (func and shift) |
+| Ring clock 200 MHz, scan shift 100 MHz | met | met; shift setup slack 3.94 ns, `scan_en` timed | met; shift setup slack 3.77 ns |
 | Port budgets outside (egress, read master and invalidation, ingress) | 812, 560, 500 ps / 650, 448, 400 ps | met from the mean clock arrival | met from the mean clock arrival |
-| Port registers from the mean at SS | within 62.5 ps / 50 ps | 35.5 ps | 32.8 ps by the flow's extraction; sign-off not yet judged (run 41) |
+| Port registers from the mean at SS | within 62.5 ps / 50 ps | 35.5 ps | 32.9 ps |
 | SLVT share of instances | at most 28% | 0.8% (project check) | 5.1% (project check) |
 | Outline | 2:1 at 53% starting utilization, at most 42,520 um2 | die 145.728 x 291.60 um (42,494 um2), release 1.1's | the same |
 | Orientations at the top level | R0, MX, MY and R180 | abstract equal to release 1.1's (`make handoff-check`) | the same |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps on M8 and M9 | the same |
-| Static IR drop, 4 mW / 5 mW in each macro | 3% per rail (the block's share 2%) | 1.01% VDD, 0.78% VSS | not yet judged (run 41) |
-| Cells | about 50,000 | 50,556 logic cells, 768 spares in 64 groups | 55,888 logic cells by the flow's count, 768 spares |
+| Static IR drop, 4 mW / 5 mW in each macro | 3% per rail (the block's share 2%) | 1.01% VDD, 0.78% VSS | 1.27% VDD, 0.97% VSS |
+| Cells | about 50,000 | 50,556 logic cells, 768 spares in 64 groups | 50,550 logic cells, 768 spares |
 | Walk reads of the fixed sequence of misses, `CTRL.WALK_CACHE_OFF` at 0 / 1 | 16 / 72 | 16 / 72 | 16 / 72 |
 | TLB-hit throughput | at least 0.99 beats a cycle | 1.00 (bench run workload) | 1.00 |
 | Sync acknowledge after the last B | at most 6 cycles | 4 cycles (bench run sync) | 4 cycles |
 | DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | pass |
-| Line and branch coverage | at least 90% | 99.70% and 99.67% | not yet judged (run 41) |
-| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 (default draw) | not yet judged (run 41) |
-| Power, bench workload (goals 72 mW / 90 mW) | | 68.7 mW, of which 40 mW is the limits' 4 mW a macro | not yet judged (run 41) |
-| Standard-cell area (goals 11,300 / 11,400 um2) | | 11,044.7 um2 | not yet judged (run 41) |
+| Line and branch coverage | at least 90% | 99.70% and 99.67% | 99.70% and 99.67% |
+| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 (default draw) | 29 of 30 and 17 of 20 |
+| Power, bench workload (goals 72 mW / 90 mW) | | 68.7 mW, of which 40 mW is the limits' 4 mW a macro | 85.65 mW, of which 50 mW is the limits' 5 mW a macro |
+| Standard-cell area (goals 11,300 / 11,400 um2) | | 11,044.7 um2 | 11,254.0 um2 |
 | Hold buffers (project's ceiling 3,000) | 2,000 to 4,000 (review finding R21) | 2,652 | 2,771 |
 | Global-route overflow at detailed routing | none | 0 | 0 |
 
 ## State
 
 Release 1.5 is the released design: the 800 MHz part and the 1 GHz grade,
-built from one RTL and one flow. From a fresh clone of c9d48ec, the 800 MHz part gave SIGNOFF PASS with the lock (limits and bench) judged and both of its goals met, and its own checks passed (run 41). The grade's own checks passed on the same clone, with its final netlist proved equal and the bench passing from a random start at 1.0 ns, but its sign-off run was killed twice for memory while other runs shared the machine, and it is running again on its own, so the grade is not yet signed off. Release 1.4 remains
+built from one RTL and one flow. From a fresh clone of c9d48ec with an empty build folder, both grades gave
+SIGNOFF PASS with the lock (limits and bench) judged, in the functional and
+scan-shift modes at SS, TT and FF with extracted parasitics and 5% OCV, and
+with their goals met. The project's own checks passed for both, except the
+drop sweep over eighteen bump alignments, which was not run to the end (see
+Open items), and each final netlist was proved equal to the RTL with scan
+held off (run 41). Release 1.4 remains
 buildable from its commit, 1d8c80b, and its 800 MHz layout is replaced by
 release 1.5's, because the RTL changed.
 
@@ -106,6 +112,14 @@ These are open or rest on assumptions:
   to the design (finding G6). The seed-2 draw's survivor at
   `sram_tlb_256x256.sv:29` writes a reserved bit of the TLB word, which
   nothing reads.
+- The grade's hold at FF is met by 1.4 ps, on `egr_awready` into
+  `aw_out_valid`, under the 4 ps that the flow's hold repair aims at. A top
+  that times the block flat may read hold a few ps worse than the block
+  alone, so it should time this path with the block's parasitics.
+- The egress change gave the grade about 4 ps: its egress-input class is
+  still the worst at SS (+33.8 ps, `egr_wready` into the W bank's count less
+  one), since most of the path is the input's buffers along the east strip
+  and the flop's setup, not the logic that the change removed.
 - The port registers at 1 GHz are 27.6 ps from the mean after repair, 2.4 ps
   inside the 30 ps limit, and the tree predicts leads against a mean that
   includes the ring's registers (finding H7). The driver copies are kept for
