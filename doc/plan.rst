@@ -2100,7 +2100,9 @@ reports decided what else was needed (run 40).
      - -23.5 ps
      - The counts and read pointers restructured (section The egress pins
        at 1 GHz).
-     - the worst class of runs 36 and 40 before the change
+     - about 4 ps: still the worst class at SS (+33.8 ps, run 41), since
+       the input's buffers along the strip and the flop's setup are most of
+       the path
    * - Core reset input
      - -17.2 ps
      - Synthesis at 1.0 ns.
@@ -2209,9 +2211,10 @@ At 1 GHz every macro is taken at 5 mW, and the logic's dynamic power rises
 by 1.25 for the same activity a cycle. The plan estimated about 2.1% of drop
 on VDD from run 21's worst alignment, over the block's 2% share of the 3% in
 the integration notes (finding H3). The grade's layout at the sign-off feed
-points gave 1.27% on VDD and 0.98% on VSS at 85.9 mW (run 40), because
-release 1.4's gating lowered the register files' power. The eighteen
-alignments are run again on the grade's layout by ``make GRADE=1ghz
-ir-sweep``. If the worst were over 2%, the M8 straps and vias over CNT0 and
+points gave 1.27% on VDD and 0.98% on VSS at 85.9 mW (run 40), and the
+released layout 1.27% and 0.97% at 85.65 mW (run 41), because release 1.4's
+gating lowered the register files' power. The eighteen
+alignments are run on the grade's layout by ``make GRADE=1ghz ir-sweep``,
+which was not run to the end for release 1.5. If the worst were over 2%, the M8 straps and vias over CNT0 and
 CNT1 would be widened, with M9 and the pins unchanged. A drop between 2% and
 3% passes sign-off and still stands as a miss against the integration notes.
