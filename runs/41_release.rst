@@ -95,4 +95,36 @@ Not run or open
   on release 1.4's layout (0 to 38.88 um east, no shift north) gave at most
   1.02% on VDD, at the configuration's own VDD alignment, and 0.87% on VSS.
 * The grade's hold at FF is met by 1.4 ps, under the flow's 4 ps margin.
-* ``--release`` and ``make handoff-check`` of both grades: see below.
+* The drop sweep's ``ir_sweep`` rows stay in ``tb/pending``.
+
+Hand-off
+--------
+
+``make handoff-check`` passed for both packages in the same clone: each
+abstract equals release 1.1's (outline, 1,769 pins and their shapes, blocked
+layers), eight copies read back in a small top with every pin reached, the
+six constraint files of each package read with only the package and the
+kit, and each timing model agrees with flat timing of its routed block
+within bounds. Read with the package's constraints, the grade's worst hold
+at FF is 0.6 ps and the 800 MHz part's 3.2 ps, where sign-off, which counts
+from the registers' own clock arrivals, gives 1.4 and 3.3 ps.
+
+Release runs
+------------
+
+With the records committed (390a5cd), ``signoff run ... --release`` in the
+same clone gave SIGNOFF PASS under both configurations, 29 checks passed
+each with the lock and the record among them.
+
+Checks of the RTL change
+------------------------
+
+On the RTL change alone, outside this clone: the locked bench passed all 14
+runs at 1.25 ns and at 1.0 ns, ``make lint`` and ``make test`` passed, the
+synthesized netlists of both grades were proved equal to the RTL, and
+``make bench-broken`` passed all 16 broken copies, with ``retimed_egress``
+remade on the new egress (e1eb99e) and still passing. The mutant draws at
+seeds 2 to 4 were still running when this record was written; the default
+draw is sign-off's above (29 of 30, 17 of 20 at both grades).
+
+

@@ -66,7 +66,9 @@ scan-shift modes at SS, TT and FF with extracted parasitics and 5% OCV, and
 with their goals met. The project's own checks passed for both, except the
 drop sweep over eighteen bump alignments, which was not run to the end (see
 Open items), and each final netlist was proved equal to the RTL with scan
-held off (run 41). Release 1.4 remains
+held off (run 41). With the records committed, `signoff run ... --release`
+passed under both configurations, and `make handoff-check` passed for both
+packages with each abstract equal to release 1.1's. Release 1.4 remains
 buildable from its commit, 1d8c80b, and its 800 MHz layout is replaced by
 release 1.5's, because the RTL changed.
 
