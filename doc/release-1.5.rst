@@ -126,9 +126,9 @@ What stays open
   above.
 * The grade's hold at FF is met by 1.4 ps (``egr_awready`` into
   ``aw_out_valid``), under the flow's 4 ps margin.
-* The mutant draws at seeds 2 to 4 on the changed RTL, which were still
-  running when the release was recorded. The default draw gave 29 of 30 and
-  17 of 20 at both grades, and ``make bench-broken`` passed all 16 copies.
+* Synthesis folds the egress pop back into the flops' enables, so the rule
+  that an egress input reaches only enables and selects holds in the RTL
+  but not structurally in the netlist.
 * Review findings H6 to H11 on the new tree steps, none of which breaks a
   limit on these layouts (*smmu_write design review*, Review of the 1 GHz
   grade).

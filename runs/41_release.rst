@@ -123,8 +123,13 @@ On the RTL change alone, outside this clone: the locked bench passed all 14
 runs at 1.25 ns and at 1.0 ns, ``make lint`` and ``make test`` passed, the
 synthesized netlists of both grades were proved equal to the RTL, and
 ``make bench-broken`` passed all 16 broken copies, with ``retimed_egress``
-remade on the new egress (e1eb99e) and still passing. The mutant draws at
-seeds 2 to 4 were still running when this record was written; the default
-draw is sign-off's above (29 of 30, 17 of 20 at both grades).
+remade on the new egress (e1eb99e) and still passing. The four mutant draws
+on the changed RTL gave release 1.4's counts: 29 of 30 and 17 of 20
+(default), 27 and 19 (seed 2), 28 and 18 (seed 3), 30 and 18 (seed 4), with
+the survivors listed in the README and none in the changed code. Timed from
+the ready pins on the grade's synthesized netlists with ideal clocks,
+``egr_awready`` went from 175.6 to 160.2 ps and ``egr_wready`` from 168.8 to
+148.7 ps, and synthesis folds the pop back into the flops' enables, so the
+plan's rule holds in the RTL but not structurally in the netlist.
 
 

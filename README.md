@@ -51,7 +51,7 @@ the SRAMs are estimates.
 | DRC | no class beyond a stock block's | 0 markers judged | 0 markers judged |
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | pass |
 | Line and branch coverage | at least 90% | 99.70% and 99.67% | 99.70% and 99.67% |
-| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 (default draw) | 29 of 30 and 17 of 20 |
+| Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 (default draw); 27 and 19 at `--seed 2`, 28 and 18 at `--seed 3`, 30 and 18 at `--seed 4` on the changed RTL | 29 of 30 and 17 of 20 |
 | Power, bench workload (goals 72 mW / 90 mW) | | 68.7 mW, of which 40 mW is the limits' 4 mW a macro | 85.65 mW, of which 50 mW is the limits' 5 mW a macro |
 | Standard-cell area (goals 11,300 / 11,400 um2) | | 11,044.7 um2 | 11,254.0 um2 |
 | Hold buffers (project's ceiling 3,000) | 2,000 to 4,000 (review finding R21) | 2,652 | 2,771 |
@@ -121,7 +121,9 @@ These are open or rest on assumptions:
 - The egress change gave the grade about 4 ps: its egress-input class is
   still the worst at SS (+33.8 ps, `egr_wready` into the W bank's count less
   one), since most of the path is the input's buffers along the east strip
-  and the flop's setup, not the logic that the change removed.
+  and the flop's setup, not the logic that the change removed. Synthesis
+  also folds the pop back into the flops' enables, so the rule holds in the
+  RTL but not structurally in the netlist.
 - The port registers at 1 GHz are 27.6 ps from the mean after repair, 2.4 ps
   inside the 30 ps limit, and the tree predicts leads against a mean that
   includes the ring's registers (finding H7). The driver copies are kept for
