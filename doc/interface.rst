@@ -24,9 +24,11 @@ A data output is unspecified while its valid is low, and ``egr_wdata`` is
 unspecified on bytes whose strobe is low. Every valid and ready output is a
 known 0 or 1 from the first rising edge with its domain's reset low.
 
-``TRACKER_DEPTH`` (48 to 96, 64 planned) is the number of writes that can be
-between translation and the acceptance of their ingress B. Its final value is
-in *smmu_write: stage-2 write translation block*, section Sizing.
+``TRACKER_DEPTH`` (48 to 96, 64 planned) is the number of tracker entries. The
+ingress B output register holds one more write, so ``TRACKER_DEPTH`` + 1
+writes can be between translation and the acceptance of their ingress B. Its
+final value is in *smmu_write: stage-2 write translation block*, section
+Sizing.
 
 Ports
 =====
@@ -474,9 +476,12 @@ Flow control
 ``ing_awready`` is high while the AW queue (16 entries and a skid register)
 has room, and ``ing_wready`` while the write-data buffer (128 beats, taken two
 at a time by rows) has room, so both channels can take a transfer in every
-cycle. Beats are accepted whether or not their write has been translated. A
-write longer than the buffer (up to 256 beats) is accepted in part, and the
-rest follows as its first beats leave on the egress.
+cycle. Beats of consecutive writes share rows, so the buffer holds 128 beats
+at any write length. Up to 8 more translated beats can wait in the egress for
+``egr_wready``, so ``ing_w`` can take 136 beats before ``egr_w`` moves. Beats
+are accepted whether or not their write has been translated. A write longer
+than the buffer (up to 256 beats) is accepted in part, and the rest follows as
+its first beats leave on the egress.
 
 Throughput
 ----------
@@ -516,10 +521,10 @@ A response is never sent before the write's last beat has been accepted on
 not yet had its egress B. The interconnect must not return a B with no write
 of that ID outstanding, and the outcome of one is undefined.
 
-At most ``TRACKER_DEPTH`` writes are between translation and the acceptance
-of their ingress B. While ``ing_bready`` is held low the tracker fills, and
-then ``ing_aw`` stops once the 16-entry AW queue is full. Invalidations and
-syncs still complete (see Where requests meet).
+At most ``TRACKER_DEPTH`` + 1 writes are between translation and the
+acceptance of their ingress B. While ``ing_bready`` is held low the tracker
+fills, and then ``ing_aw`` stops once the 16-entry AW queue is full.
+Invalidations and syncs still complete (see Where requests meet).
 
 Read master
 -----------
@@ -642,12 +647,14 @@ IPA[29:12]}``. Address bits of a block below its size are ignored.
 Caching
 -------
 
-Only successful translations are cached. Caching is not visible at the ports
-except as reads saved on the read master, and these statements hold:
+Only successful translations are cached in the TLB and the walk cache.
+Caching is not visible at the ports except as reads saved on the read master,
+and these statements hold:
 
-* A context stays cached until a ``CTX_INV`` of its stream or a core reset. A
-  stream whose sid[7:0] equals that of another stream replaces it in the
-  cache, so the two are read in turn.
+* Every context read with OKAY is cached, V = 0 included, whatever the write
+  then does. A context stays cached until a ``CTX_INV`` of any stream with the
+  same sid[7:0], or a core reset. A stream whose sid[7:0] equals that of
+  another stream replaces it in the cache, so the two are read in turn.
 * A translated page stays in the TLB until an invalidation removes it or a
   third page of the same set displaces the least recently used of two. The
   set is IPA[19:12] xor VMID[7:0], so two pages of one set used in turn are
@@ -749,13 +756,11 @@ order, and the checks of each descriptor come in the order of the walk:
      - a descriptor read returned a response other than OKAY
    * - 3
      - translation
-     - a descriptor has valid = 0
+     - a descriptor has valid = 0, is a block at level 0, or has type 0 at
+       level 3
    * - 6
      - address size
      - a descriptor has bits 51:48 not 0
-   * - 3
-     - translation
-     - a descriptor is a block at level 0 or has type 0 at level 3
    * - 4
      - access flag
      - the leaf has AF = 0
@@ -814,11 +819,11 @@ acknowledged:
 * Every write accepted on ``ing_aw`` after the acknowledge is translated with
   the tables as they stand after those messages.
 
-Writes of V issued after the sync are not waited for, nor are writes of
-other VMIDs. A sync of a VMID that has no slot (no context of it has been
-read since the core reset, or its slot has gone to another VMID), or whose
-slot has no write awaiting its egress B, is acknowledged without waiting,
-within 16 cycles of its acceptance when no fill, walk or sweep is in
+Writes of V issued after the sync are not waited for, nor are writes of other
+VMIDs. A sync of a VMID that has no slot (no valid context (V = 1) of it has
+been read since the core reset, or its slot has gone to another VMID), or
+whose slot has no write awaiting its egress B, is acknowledged without
+waiting, within 16 cycles of its acceptance when no fill, walk or sweep is in
 progress.
 
 For the acknowledge bound, let the last write that a sync waits for have its
@@ -885,7 +890,9 @@ Node behaviour
   flit. A request that arrives while another is being handled is answered
   BUSY one cycle later, in the place on ``ring_out`` that the request would
   have taken, so it needs no free cycle. A request is being handled from
-  the cycle it is consumed until its response has been sent.
+  the cycle it is consumed until its response has been sent. A request that
+  arrives in the cycle in which the node's response is on ``ring_out`` is
+  handled, not answered BUSY.
 * While the core is in reset or initializing, every request is answered
   UNAVAILABLE and has no effect. A request for an address that is not in the
   map is answered BAD_ADDRESS.
@@ -922,8 +929,9 @@ ignored and answered OK, and reads of write-only registers return 0.
      - ``STATUS``
      - RO
      -
-     - [0] CORE_READY, [1] TRACKER_EMPTY (no write between translation and
-       its ingress B), [2] FAULT_VALID (as ``FAULT_STATUS[0]``)
+     - [0] CORE_READY, [1] TRACKER_EMPTY (no write, faulted writes
+       included, between translation and the acceptance of its ingress B),
+       [2] FAULT_VALID (as ``FAULT_STATUS[0]``)
    * - 0x02
      - ``STRTAB_BASE_LO``
      - RW
@@ -944,13 +952,16 @@ ignored and answered OK, and reads of write-only registers return 0.
      - ``CTX_INV``
      - WO
      -
-     - [15:0] sid whose cached context is removed
+     - [15:0] sid. Removes the context cached at sid[7:0], whichever stream
+       it belongs to.
    * - 0x06
      - ``FAULT_STATUS``
      - W1C, RO
      - 0
-     - [0] VALID, write 1 to clear the record. [3:1] fault code, [15:8]
-       ``ing_awid``, [31:16] sid, all read-only.
+     - [0] VALID, write 1 to clear it. [3:1] fault code, [15:8]
+       ``ing_awid``, [31:16] sid, all read-only. The other fields,
+       ``FAULT_ADDR_LO`` and ``FAULT_ADDR_HI`` keep the last recorded fault
+       until the next one is recorded.
    * - 0x07
      - ``FAULT_ADDR_LO``
      - RO
@@ -996,7 +1007,9 @@ The fault record (``FAULT_STATUS`` fields, ``FAULT_ADDR_LO`` and
 ``FAULT_ADDR_HI``) is written by a fault only while VALID is 0. A fault in the
 same cycle as a write of 1 to VALID is counted but not recorded, and an event
 in the same cycle as a write to its counter is lost. A beat with both a
-corrected and an uncorrectable codeword counts in both SEC-DED counters.
+corrected and an uncorrectable codeword counts in both SEC-DED counters. A
+beat is counted when it is decoded, which can be before it leaves on
+``egr_w``.
 
 Error injection
 ---------------
@@ -1004,15 +1017,16 @@ Error injection
 Writing ``ECC_INJECT`` with SINGLE set flips bit BIT of codeword WORD in the
 stored copy of exactly one beat, the first beat accepted on ``ing_w`` after
 the register was set in the core. Bits 0 to 63 of codeword k are the stored
-copy of ``ing_wdata[64k+63:64k]``, bits 64 to 71 of ``ing_wstrb[8k+7:8k]``, and
-bits 72 to 79 are its check bits. DOUBLE flips bits BIT and BIT+1 instead, so
-BIT must be at most 78 for a double error, and DOUBLE wins when both are set.
-A BIT above 79 flips nothing. The error always lands at the WORD and BIT
-written with it, also when beats arrive in every cycle. Writing 0x0000_0001 gives the single error in data bit 0 of
-codeword 0. The bits stay set,
-and read back as 1, until a beat arrives. The beat chosen was accepted no
-earlier than the write request reached the node and no later than the first
-beat accepted after the write's response.
+copy of ``ing_wdata[64k+63:64k]``, bits 64 to 71 of ``ing_wstrb[8k+7:8k]``,
+and bits 72 to 79 are its check bits. DOUBLE flips bits BIT and BIT+1 instead,
+so BIT must be at most 78 for a double error, and DOUBLE wins when both are
+set. A BIT above 79 flips nothing. The error always lands at the WORD and BIT
+written with it, also when beats arrive in every cycle. Writing 0x0000_0001
+gives the single error in data bit 0 of codeword 0. The bits stay set, and
+read back as 1, until a beat arrives. A write of ``ECC_INJECT`` replaces an
+error that no beat has taken yet. The beat chosen was accepted no earlier than
+the write request reached the node and no later than the first beat accepted
+after the write's response.
 
 * A single error is corrected. The beat leaves with its original data, and
   ``ECC_CORRECTED`` increments.

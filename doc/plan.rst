@@ -116,8 +116,8 @@ read's data.
    * - CTX
      - fakeram_256x128
      - 256 x 128
-     - stream contexts, indexed by sid[7:0] and tagged with sid[15:8]. Valid
-       bits and tags in flops.
+     - stream contexts, indexed by sid[7:0] and tagged with sid[15:8] in
+       bits 71:64 of each word. Valid bits in flops.
    * - TLB
      - fakeram7_256x256
      - 256 x 256
@@ -257,9 +257,10 @@ T0
   an invalidation or sync message, or a register operation) and reads the
   context macro with sid[7:0].
 T1
-  The context word arrives. Its tag and valid bit (in flops) are checked, the
-  stream is checked against the stream table size and the enable bit, and
-  the TLB index IPA[19:12] xor VMID[7:0] is formed and sent to the TLB macro.
+  The context word arrives. Its tag (bits 71:64) and its valid bit (in flops)
+  are checked, the stream is checked against the stream table size and the
+  enable bit, and the TLB index IPA[19:12] xor VMID[7:0] is formed and sent
+  to the TLB macro.
 T2
   The TLB set arrives. Both ways are compared with the 52-bit tag, and the
   hit way's page is selected into the address register. The set word is kept
@@ -408,10 +409,11 @@ ID, which matches AXI's per-ID ordering. A faulted write's entry is marked
 done by the data buffer once its last beat has been dropped, so its SLVERR
 cannot precede its last W beat.
 
-The ingress-B pointer walks the ring in allocation order and returns each
-done entry's response on ``ing_b``, as ``ing_bready`` allows. The entry is
-freed when its ingress B is accepted. Ingress B responses are therefore in AW
-arrival order for all IDs, which is stricter than AXI requires.
+The ingress-B pointer walks the ring in allocation order and returns each done
+entry's response on ``ing_b``, as ``ing_bready`` allows. The entry is freed
+when its response moves into the ingress B output register. Ingress B
+responses are therefore in AW arrival order for all IDs, which is stricter
+than AXI requires.
 
 Misses, walks and faults
 ========================
@@ -437,13 +439,13 @@ whole set, with the other way taken from the set word read at T2, because the
 macro has no write mask. An operation that writes a TLB set at T2 keeps the
 next operation out of T2 for one cycle.
 
-Only successful translations are cached. A fault (stream out of range,
-stream disabled, translation, access flag, permission, address size or an
-external error on a read) sends nothing to the egress. The write still gets a
-tracker entry, its data is dropped beat by beat, and it returns SLVERR in
-order. The first fault is recorded in the fault registers and every fault is
-counted. A faulted write is counted in neither the issue nor the completion
-count.
+Only successful translations are cached in the TLB and the walk cache. A fault
+(stream out of range, stream disabled, translation, access flag, permission,
+address size or an external error on a read) sends nothing to the egress. The
+write still gets a tracker entry, its data is dropped beat by beat, and it
+returns SLVERR in order. The first fault is recorded in the fault registers
+and every fault is counted. A faulted write is counted in neither the issue
+nor the completion count.
 
 Invalidation and sync
 =====================
@@ -465,9 +467,10 @@ ahead of it.
   every flag.
 * Every invalidation clears every valid bit of the walk cache, and so does a
   context fill that changes the VMID of a slot in the slot table.
-* A context invalidation from the registers clears one stream's context. Its
-  ring access is acknowledged when it reaches T3, so it cannot race a context
-  fill that is still in flight.
+* A context invalidation from the registers clears the context cached at its
+  sid[7:0], whichever stream it belongs to. Its ring access is acknowledged
+  when it reaches T3, so it cannot race a context fill that is still in
+  flight.
 
 Example for the lost-slot flag: VMID 7 on slot 3 fills a 2 MB block entry,
 which sets slot 3's flag. Slot 3 is then given to VMID 9, so its flag moves to
@@ -484,9 +487,9 @@ the write's egress B arrives. Completions are counted as their B responses
 arrive, in any order, not in tracker order.
 
 When a sync reaches T3, every earlier write of its VMID has its issue count.
-The sync looks its VMID up in the slot table, which is written by every
-context fill. If the VMID has no slot, or no tracker entry of that slot is
-outstanding (decided from the tracker's slot fields in flops), the sync is
+The sync looks its VMID up in the slot table, which is written by every fill
+of a valid context. If the VMID has no slot, or no tracker entry of that slot
+is outstanding (decided from the tracker's slot fields in flops), the sync is
 acknowledged at once. Otherwise it takes the slot's issue count as its
 snapshot and waits in the four-entry sync table. A sync is offered to T0 only
 when a table entry is free, and it therefore does not stall at T3.
