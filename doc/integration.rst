@@ -232,7 +232,7 @@ Clocks
      - Period
      - Notes
    * - ``clk_core``
-     - 1.25 ns (``func``), 10 ns (``shift``)
+     - 1.25 ns at 800 MHz and 1.0 ns at 1 GHz (``func``), 10 ns (``shift``)
      - pin at the middle of the south edge. The tree is built inside the
        block.
    * - ``clk_ring``
@@ -245,29 +245,47 @@ clock is divided inside the block, and every port is timed against
 ``clk_core`` except the ring ports and ``rst_ring_n``, which are timed against
 ``clk_ring``. The insertion delay from each clock pin to the registers, with
 the pin driven by a BUFx4, is given below in ps, from the project's clock
-report on the layout of release 1.1 (run 22, the layout of run 21):
+report on the layouts of release 1.5 (run 41):
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 10 26 26 26
 
    * - Clock
+     - Grade
      - SS
      - TT
      - FF
    * - ``clk_core``
-     - 361.6 mean, 350.3 to 378.6, skew 28.4
-     - 274.3 mean, 262.6 to 289.8, skew 27.2
-     - 225.2 mean, 212.6 to 239.6, skew 27.0
+     - 800 MHz
+     - 333.5 mean, 298.0 to 348.8, skew 50.8
+     - 251.0 mean, 226.0 to 264.1, skew 38.1
+     - 205.7 mean, 184.4 to 218.4, skew 34.0
+   * - ``clk_core``
+     - 1 GHz
+     - 292.2 mean, 259.5 to 310.6, skew 51.2
+     - 222.3 mean, 201.7 to 236.3, skew 34.6
+     - 183.5 mean, 169.4 to 195.3, skew 25.9
    * - ``clk_ring``
-     - 173.7 mean, 171.8 to 176.4, skew 4.6
-     - 129.0 mean, 127.3 to 131.1, skew 3.8
-     - 103.8 mean, 101.9 to 105.8, skew 3.9
+     - 800 MHz
+     - 133.6 mean, 132.5 to 134.7, skew 2.2
+     - 102.7 mean, 101.7 to 103.7, skew 2.0
+     - 85.1 mean, 84.0 to 86.1, skew 2.1
+   * - ``clk_ring``
+     - 1 GHz
+     - 163.3 mean, 162.0 to 164.5, skew 2.5
+     - 123.4 mean, 122.0 to 125.2, skew 3.1
+     - 101.2 mean, 99.8 to 103.4, skew 3.6
 
-The registers on port paths sit within 9.8 ps of the mean at every corner
-by that report and by sign-off's clocks check, against 5% of the period
-(62.5 ps). The SRAMs are clocked 47 to 63 ps before the mean at SS (28 to
-39 ps at FF), by the tree itself, for their 55 ps of hold.
+The registers on ``clk_core`` port paths sit within 35.5, 25.0 and 21.3 ps of
+the mean at SS, TT and FF at 800 MHz, and within 32.8, 20.6 and 14.1 ps at
+1 GHz, against 5% of the period (62.5 and 50 ps). Sign-off's clocks check,
+on its own extraction, gives the SS figures of the grade table. The ring's
+port registers sit within 2.2 ps of its mean. Each SRAM is clocked through
+its own clock gate, and the tree gives its clock pin a lead over the mean for
+the 55 ps of hold that its inputs are checked against. The lead is 60 to 72
+ps at SS, 47 to 55 ps at TT and 40 to 48 ps at FF at 800 MHz, and 59 to 84,
+44 to 63 and 35 to 52 ps at 1 GHz.
 
 Resets and their links
 ======================
