@@ -29,9 +29,10 @@ set typical_only [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeram7_
 set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
-# Their hold needs are typical figures too, so each is raised by a tenth
-# (5 ps on the 50 ps that every SRAM input wants).
+# Their setup and hold needs are typical figures too, so both checks are
+# raised by a tenth (55 ps for the 50 ps that every SRAM input wants).
 set_timing_derate -early -cell_check 1.10 $typical_only
+set_timing_derate -late -cell_check 1.10 $typical_only
 
 # Test controls
 # Functional mode runs with scan and test off: scan flops take D, clock
