@@ -261,6 +261,22 @@ worst-paths: $(ROUTED_DEF)
 		PATHS_FROM="$(PATHS_FROM)" PATHS_TO="$(PATHS_TO)" PATHS_OUT=$(PNR_DIR)/reports/$(PATHS_NAME).rpt,$(PNR_DIR)/worst_paths.log)
 	python3 flow/path_stages.py $(PNR_DIR)/reports/$(PATHS_NAME).rpt --count 20
 
+# Setup at the SRAMs' inputs in a sign-off run: the worst slack at each
+# corner, and the worst path there timed again with the run's parasitics
+MACRO_SETUP_CORNERS := SS TT FF
+MACRO_SETUP_REPORTS := $(foreach corner,$(MACRO_SETUP_CORNERS),$(PNR_DIR)/reports/macro_setup_$(corner).rpt)
+
+.PHONY: macro-setup
+
+$(PNR_DIR)/reports/macro_setup_%.rpt: $(ROUTED_DEF) FORCE
+	@mkdir -p $(@D)
+	$(call pnr_run_with,worst_paths,PATHS_CORNER=$* PATHS_COUNT=1 PATHS_SPEF=$(SIGNOFF_RUN)/parasitics/$*.spef \
+		PATHS_TO="*.u_macro/*" PATHS_OUT=$@,$(PNR_DIR)/macro_setup_$*.log)
+
+macro-setup: $(MACRO_SETUP_REPORTS)
+	python3 flow/macro_setup.py $(SIGNOFF_RUN)/timing
+	@grep -H "library setup time" $(MACRO_SETUP_REPORTS)
+
 # setup repair of the placed design with ideal clocks, as a measurement of
 # what sizing and the Vt mix recover before the tree
 placed-repair: place
