@@ -42,3 +42,4 @@ run,date_utc,stage_reached,setup_wns_ps,setup_tns_ps,hold_wns_ps,gr_overflow,drc
 39_count_compare_depth,2026-12-24 15:11,"function checks (make mutant-proofs, with the count compare guarantee split into sync unit, tracker and age-test proofs)",,,,,,,,,5acdd5d,"proofs only: count compare guarantee proved at tracker depth 48, each sync entry 45 to 85 s and the tracker reports 113 s by k-induction; the counting step that joins the tracker's per-entry facts to the sync unit's counts is reasoning; four new broken copies fail at their assertions"
 40_grade_layout,2026-12-24 14:20,"12_eco and final, grade in build/1ghz (layouts a and b on release 1.4's RTL); sign-off's timing groups, power and IR under the grade's configuration",30.0,0,3.8,0,0,24641,59.71,2305,59bea42 and ee78508,"lead limit 30 ps: +31.0 ps SS, 3,079 hold buffers (a); driver copy for port-register gates: +30.0 ps SS, hold +3.8 FF, port registers 29.5 ps of 50, 2,305 hold buffers, 85.9 mW, drop 1.27% VDD 0.98% VSS (b); TLB sweep enable +62.0 ps; 800 MHz with the egress change overflowed one M7 track, fixed by a 10% M7 reserve"
 41_release,2026-12-24 15:40,"final and GDS of both grades from a fresh clone of c9d48ec (make layouts), sign-off and own checks of each (make signoff-grade, --record); the grade's sign-off run again on its own after two were killed for memory",33.8,0,1.4,0,0,24572,59.55,2771,c9d48ec,"both grades SIGNOFF PASS with goals met: 800 MHz +59.7 ps SS, hold +3.3 FF, 68.71 mW, 11,044.7 um2, 2,652 hold buffers, port registers 35.5 of 62.5 ps; 1 GHz +33.8 ps SS, hold +1.4 FF, 85.65 mW, 11,254.0 um2, 2,771 hold buffers, port registers 32.9 of 50 ps, drop 1.27%/0.97%; figures of the row are the grade's; drop sweeps not run to the end"
+42_sram_setup_derate,2026-12-25 04:35,"final and GDS of both grades from a fresh clone of 4e64448 under the SRAM setup derate (make layouts), sign-off and own checks of each (make signoff-grade, --record); run 41's layouts timed again under the old and new constraints",15.2,0,3.8,0,0,24630,59.69,2649,4e64448,"late cell-check derate of 1.10 on the SRAM views: every macro input moved by 5.0 ps on run 41's layouts (800 MHz +92.3 to +87.3 ps SS, 1 GHz +89.9 to +84.9 ps); synthesis reads the constraints, so both layouts were rebuilt: 800 MHz +95.8 ps SS, hold +3.4 FF, 68.59 mW, 11,084.4 um2, 2,736 hold buffers, port registers 45.5 of 62.5 ps but 44.5 ps over the tree's 40 ps limit before routing (own clock report fails); 1 GHz +15.2 ps SS, hold +3.8 FF, 86.07 mW, 11,311.9 um2, 2,649 hold buffers; worst macro input +149.7 / +44.7 ps SS; figures of the row are the grade's; drop sweeps not run"
