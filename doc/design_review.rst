@@ -859,9 +859,11 @@ run 41 with the tree logs and the clock reports.
      - minor
      - Take the tree's mean from core-clock registers only and measure
        again after the moves, or stop the climb 3 ps short. Not made in this
-       release. The pre-route margins are 2.4 ps (1 GHz) and 6.0 ps
-       (800 MHz).
-     - ``make clock-report`` on both grades (run 41)
+       release. A leaf copy also runs faster than the loaded leaf whose
+       delay the prediction keeps: on the 800 MHz layout of run 42 one
+       came 8.2 ps above its prediction and fails the report by 4.5 ps
+       (``clock_report`` in ``tb/pending``). The 1 GHz margin is 7.7 ps.
+     - ``make clock-report`` on both grades (runs 41 and 42)
    * - H8
      - The gated-branch step takes a gate for a port gate by its first
        register. The 1 GHz data gate, 115 of 120 registers on ports, is

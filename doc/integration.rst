@@ -37,19 +37,19 @@ files of the two.
      - 812, 560, 500, 625 ps
      - 650, 448, 400, 500 ps
    * - Port registers from the mean at SS, limit
-     - 35.5 ps, 62.5 ps
-     - 32.9 ps, 50 ps
+     - 45.5 ps, 62.5 ps
+     - 31.5 ps, 50 ps
    * - Power on the bench workload, 4 mW (800 MHz) or 5 mW (1 GHz) a macro
-     - 68.7 mW
-     - 85.65 mW
+     - 68.59 mW
+     - 86.07 mW
    * - Static drop at the sign-off feed points, VDD and VSS
-     - 1.01%, 0.78%
-     - 1.27%, 0.97%
+     - 1.02%, 0.78%
+     - 1.27%, 0.98%
    * - Constraints (``sdc/``) and timing models (``liberty/``)
      - period 1.25 ns
      - period 1.0 ns
 
-Figures are sign-off's on the layouts of release 1.5 (run 41). Every delay in
+Figures are sign-off's on the layouts of release 1.5 (run 42). Every delay in
 a package's ``sdc/`` files is resolved at its grade's period,
 and its Liberty files are written from its layout under those constraints.
 The ring (5 ns) and scan shift (10 ns) are the same in both. The block's
@@ -245,7 +245,7 @@ clock is divided inside the block, and every port is timed against
 ``clk_core`` except the ring ports and ``rst_ring_n``, which are timed against
 ``clk_ring``. The insertion delay from each clock pin to the registers, with
 the pin driven by a BUFx4, is given below in ps, from the project's clock
-report on the layouts of release 1.5 (run 41):
+report on the layouts of release 1.5 (run 42):
 
 .. list-table::
    :header-rows: 1
@@ -258,34 +258,34 @@ report on the layouts of release 1.5 (run 41):
      - FF
    * - ``clk_core``
      - 800 MHz
-     - 333.5 mean, 298.0 to 348.8, skew 50.8
-     - 251.0 mean, 226.0 to 264.1, skew 38.1
-     - 205.7 mean, 184.4 to 218.4, skew 34.0
+     - 319.4 mean, 273.9 to 340.0, skew 66.2
+     - 240.8 mean, 208.3 to 259.1, skew 50.8
+     - 197.1 mean, 171.8 to 215.2, skew 43.3
    * - ``clk_core``
      - 1 GHz
-     - 292.2 mean, 259.5 to 310.6, skew 51.2
-     - 222.3 mean, 201.7 to 236.3, skew 34.6
-     - 183.5 mean, 169.4 to 195.3, skew 25.9
+     - 357.2 mean, 325.7 to 374.3, skew 48.6
+     - 268.5 mean, 248.3 to 283.8, skew 35.6
+     - 218.9 mean, 204.7 to 232.8, skew 28.1
    * - ``clk_ring``
      - 800 MHz
-     - 133.6 mean, 132.5 to 134.7, skew 2.2
-     - 102.7 mean, 101.7 to 103.7, skew 2.0
-     - 85.1 mean, 84.0 to 86.1, skew 2.1
+     - 144.8 mean, 141.9 to 146.6, skew 4.7
+     - 111.2 mean, 109.7 to 112.3, skew 2.6
+     - 92.5 mean, 91.0 to 93.4, skew 2.3
    * - ``clk_ring``
      - 1 GHz
-     - 163.3 mean, 162.0 to 164.5, skew 2.5
-     - 123.4 mean, 122.0 to 125.2, skew 3.1
-     - 101.2 mean, 99.8 to 103.4, skew 3.6
+     - 151.4 mean, 149.9 to 154.2, skew 4.3
+     - 114.3 mean, 112.4 to 117.0, skew 4.6
+     - 93.7 mean, 91.6 to 96.3, skew 4.7
 
-The registers on ``clk_core`` port paths sit within 35.5, 25.0 and 21.3 ps of
-the mean at SS, TT and FF at 800 MHz, and within 32.8, 20.6 and 14.1 ps at
+The registers on ``clk_core`` port paths sit within 45.5, 32.4 and 25.3 ps of
+the mean at SS, TT and FF at 800 MHz, and within 31.4, 20.2 and 14.3 ps at
 1 GHz, against 5% of the period (62.5 and 50 ps). Sign-off's clocks check,
 on its own extraction, gives the SS figures of the grade table. The ring's
-port registers sit within 2.2 ps of its mean. Each SRAM is clocked through
+port registers sit within 2.9 ps of its mean. Each SRAM is clocked through
 its own clock gate, and the tree gives its clock pin a lead over the mean for
-the 55 ps of hold that its inputs are checked against. The lead is 60 to 72
-ps at SS, 47 to 55 ps at TT and 40 to 48 ps at FF at 800 MHz, and 59 to 84,
-44 to 63 and 35 to 52 ps at 1 GHz.
+the 55 ps of hold that its inputs are checked against. The lead is 59 to 80
+ps at SS, 49 to 62 ps at TT and 42 to 53 ps at FF at 800 MHz, and 59 to 77,
+48 to 58 and 42 to 49 ps at 1 GHz.
 
 Resets and their links
 ======================

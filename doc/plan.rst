@@ -1893,7 +1893,10 @@ about 65 ps at realistic slews and loads, and OCV adds 5% to the path.
   (estimate). The SRAM clock-to-output is 218 ps, or 240 ps with the 10%
   derate on instances that have only a typical view.
 * Before a macro there are (1,250 - 40 - 100 - 55) / 1.05 = 1,005 ps
-  (estimate), because its setup is 50 ps, or 55 ps derated.
+  (estimate), because its setup is 50 ps, or 55 ps derated. The
+  constraints derate the macros' setup and hold checks alike, and on the
+  released layouts the worst macro input has +149.7 ps at SS at 800 MHz
+  and +44.7 ps at 1 GHz (``make macro-setup``, run 42).
 
 Port budgets
 ------------
@@ -2103,9 +2106,10 @@ reports decided what else was needed (run 40).
      - -23.5 ps
      - The counts and read pointers restructured (section The egress pins
        at 1 GHz).
-     - about 4 ps: still the worst class at SS (+33.8 ps, run 41), since
-       the input's buffers along the strip and the flop's setup are most of
-       the path
+     - about 4 ps: still the worst class at SS (+15.2 ps on
+       ``egr_awready`` into the AW output gate's enable, run 42), since the
+       input's buffers along the strip and the flop's setup are most of the
+       path
    * - Core reset input
      - -17.2 ps
      - Synthesis at 1.0 ns.
@@ -2138,20 +2142,26 @@ register stays within the limit and leads more than before. On that RTL the
 W input gate gained 6 ps, the read master's data gate 16 ps, and the hold
 buffers fell to 2,305 (run 40).
 
-With the egress change the trees came out differently (run 41). At 1 GHz
-the W input gate climbs a whole level (21.6 ps predicted), and the data
-gate's copy gains 1.3 ps. At 800 MHz the AW input gate's copy gains 1.6 ps
-and the data gate's 16.3 ps. The grades end with 2,771 and 2,652 hold
-buffers. The review of these steps (findings H6 to H11) found that copies
-with gains under the prediction's error are kept, and that the tree's mean
-includes the ring clock's registers, which the clock report's does not.
+On the released layouts (run 42) the 1 GHz tree gives the W input gate a
+driver copy (17.6 to 17.8 ps predicted), and the AW input and data gates
+stay, since their copies would gain under 13 ps. At 800 MHz the AW input
+gate takes a copy (25.9 to 30.2 ps), the data gate climbs a whole level
+(33.7 ps) and the W input gate stays. The grades end with 2,649 and 2,736
+hold buffers. The review of these steps (findings H6 to H11) found that
+copies with gains under the prediction's error are kept, and that the
+tree's mean includes the ring clock's registers, which the clock report's
+does not. The prediction also keeps the delay of the leaf that a copy
+replaces, though the copy drives only the port registers and is faster: at
+800 MHz a BUFx8 copy that drives four ``pin_message`` registers puts them
+44.5 ps ahead at SS, where 36.3 ps was predicted, over the 40 ps limit
+before routing (45.5 ps of 62.5 ps after routing).
 
 A gated branch whose registers arrive more than 10 ps after the registers
 that they feed climbs toward them, since run 35 found the decode branch
 50 ps late. On both grades' trees the decode, held-beat and output gates lie
 within a few ps of the registers that they feed, and no gate was moved:
-the latest branch was 8.1 ps late at 1 GHz and 11.4 ps at 800 MHz, where a
-whole level would overshoot (run 41).
+the latest branch was 10.8 ps late at 1 GHz and 13.3 ps at 800 MHz, where a
+whole level would overshoot (run 42).
 
 The egress pins at 1 GHz
 ------------------------
@@ -2215,7 +2225,7 @@ by 1.25 for the same activity a cycle. The plan estimated about 2.1% of drop
 on VDD from run 21's worst alignment, over the block's 2% share of the 3% in
 the integration notes (finding H3). The grade's layout at the sign-off feed
 points gave 1.27% on VDD and 0.98% on VSS at 85.9 mW (run 40), and the
-released layout 1.27% and 0.97% at 85.65 mW (run 41), because release 1.4's
+released layout 1.27% and 0.98% at 86.07 mW (run 42), because release 1.4's
 gating lowered the register files' power. The eighteen
 alignments are run on the grade's layout by ``make GRADE=1ghz ir-sweep``,
 which was not run to the end for release 1.5. If the worst were over 2%, the M8 straps and vias over CNT0 and

@@ -12,39 +12,40 @@ sit on a ring at 200 MHz. The block is closed on ASAP7 at 800 MHz with a
 restricted cell list, about 50,000 cells and ten SRAM macros, placed flat,
 and as a second speed grade at 1 GHz from the same RTL.
 
-![Routed layout of smmu_write at 800 MHz, release 1.5 (run 41)](doc/images/layout_small.png)
-![Routed layout of the 1 GHz grade, release 1.5 (run 41)](doc/images/layout_small_1ghz.png)
+![Routed layout of smmu_write at 800 MHz, release 1.5 (run 42)](doc/images/layout_small.png)
+![Routed layout of the 1 GHz grade, release 1.5 (run 42)](doc/images/layout_small_1ghz.png)
 
 The 800 MHz part (left) and the 1 GHz grade (right). Larger pictures are in
 `doc/images/layout.png` and `doc/images/layout_1ghz.png`, and the cells'
 placement density in `doc/images/density.png` and
-`doc/images/density_1ghz.png`, all drawn from the routed DEFs of run 41
-(commit c9d48ec) by `make doc/images/layout.png doc/images/density.png` and
+`doc/images/density_1ghz.png`, all drawn from the routed DEFs of run 42
+(commit 4e64448) by `make doc/images/layout.png doc/images/density.png` and
 the same with `GRADE=1ghz`.
 
 
 ## Targets and results
 
-Figures are those of release 1.5 from run 41 (`runs/41_release.rst`), the
-release run from a fresh clone of c9d48ec, except where another source is
-named. `doc/release-1.5.rst` sets both grades beside release 1.4. The block
+Figures are those of release 1.5 from run 42
+(`runs/42_sram_setup_derate.rst`), the sign-off run from a fresh clone of
+4e64448, except where another source is named. `doc/release-1.5.rst` sets both grades beside release 1.4. The block
 is one flat level, so its sign-off timing is the flat timing. SRAM timing
 and power rest on the kit's typical-only SRAM views, so figures that touch
 the SRAMs are estimates.
 
 | Target | Required (800 MHz / 1 GHz) | 800 MHz | 1 GHz |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns / 1.0 ns | +59.7 ps slack (func) | +33.8 ps slack (func) |
-| Hold, 8 ps uncertainty, every corner | met | +3.3 ps at FF (func and shift) | +1.4 ps at FF (func and shift) |
-| Ring clock 200 MHz, scan shift 100 MHz | met | met; shift setup slack 3.94 ns, `scan_en` timed | met; shift setup slack 3.77 ns |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 40 ps uncertainty | 1.25 ns / 1.0 ns | +95.8 ps slack (func) | +15.2 ps slack (func) |
+| Hold, 8 ps uncertainty, every corner | met | +3.4 ps at FF (func and shift) | +3.8 ps at FF (func and shift) |
+| SRAM inputs, setup against 55 ps (50 ps and the 10% derate of typical-only views) | met | +149.7 ps at SS (`make macro-setup`) | +44.7 ps at SS |
+| Ring clock 200 MHz, scan shift 100 MHz | met | met; shift setup slack 4.03 ns, `scan_en` timed | met; shift setup slack 3.88 ns |
 | Port budgets outside (egress, read master and invalidation, ingress) | 812, 560, 500 ps / 650, 448, 400 ps | met from the mean clock arrival | met from the mean clock arrival |
-| Port registers from the mean at SS | within 62.5 ps / 50 ps | 35.5 ps | 32.9 ps |
-| SLVT share of instances | at most 28% | 0.8% (project check) | 5.1% (project check) |
+| Port registers from the mean at SS | within 62.5 ps / 50 ps | 45.5 ps | 31.5 ps |
+| SLVT share of instances | at most 28% | 3.2% (project check) | 4.3% (project check) |
 | Outline | 2:1 at 53% starting utilization, at most 42,520 um2 | die 145.728 x 291.60 um (42,494 um2), release 1.1's | the same |
 | Orientations at the top level | R0, MX, MY and R180 | abstract equal to release 1.1's (`make handoff-check`) | the same |
 | Layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, straps on M8 and M9 | the same |
-| Static IR drop, 4 mW / 5 mW in each macro | 3% per rail (the block's share 2%) | 1.01% VDD, 0.78% VSS | 1.27% VDD, 0.97% VSS |
-| Cells | about 50,000 | 50,556 logic cells, 768 spares in 64 groups | 50,550 logic cells, 768 spares |
+| Static IR drop, 4 mW / 5 mW in each macro | 3% per rail (the block's share 2%) | 1.02% VDD, 0.78% VSS | 1.27% VDD, 0.98% VSS |
+| Cells | about 50,000 | 50,626 logic cells, 768 spares in 64 groups | 50,603 logic cells, 768 spares |
 | Walk reads of the fixed sequence of misses, `CTRL.WALK_CACHE_OFF` at 0 / 1 | 16 / 72 | 16 / 72 | 16 / 72 |
 | TLB-hit throughput | at least 0.99 beats a cycle | 1.00 (bench run workload) | 1.00 |
 | Sync acknowledge after the last B | at most 6 cycles | 4 cycles (bench run sync) | 4 cycles |
@@ -52,25 +53,30 @@ the SRAMs are estimates.
 | LVS | clean | pass (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) | pass |
 | Line and branch coverage | at least 90% | 99.70% and 99.67% | 99.70% and 99.67% |
 | Mutants killed | 26 of 30 drawn, 14 of 20 more in control | 29 of 30 and 17 of 20 (default draw); 27 and 19 at `--seed 2`, 28 and 18 at `--seed 3`, 30 and 18 at `--seed 4` on the changed RTL | 29 of 30 and 17 of 20 |
-| Power, bench workload (goals 72 mW / 90 mW) | | 68.7 mW, of which 40 mW is the limits' 4 mW a macro | 85.65 mW, of which 50 mW is the limits' 5 mW a macro |
-| Standard-cell area (goals 11,300 / 11,400 um2) | | 11,044.7 um2 | 11,254.0 um2 |
-| Hold buffers (project's ceiling 3,000) | 2,000 to 4,000 (review finding R21) | 2,652 | 2,771 |
+| Power, bench workload (goals 72 mW / 90 mW) | | 68.59 mW, of which 40 mW is the limits' 4 mW a macro | 86.07 mW, of which 50 mW is the limits' 5 mW a macro |
+| Standard-cell area (goals 11,300 / 11,400 um2) | | 11,084.4 um2 | 11,311.9 um2 |
+| Hold buffers (project's ceiling 3,000) | 2,000 to 4,000 (review finding R21) | 2,736 | 2,649 |
 | Global-route overflow at detailed routing | none | 0 | 0 |
 
 ## State
 
 Release 1.5 is the released design: the 800 MHz part and the 1 GHz grade,
-built from one RTL and one flow. From a fresh clone of c9d48ec with an empty build folder, both grades gave
-SIGNOFF PASS with the lock (limits and bench) judged, in the functional and
-scan-shift modes at SS, TT and FF with extracted parasitics and 5% OCV, and
-with their goals met. The project's own checks passed for both, except the
-drop sweep over eighteen bump alignments, which was not run to the end (see
-Open items), and each final netlist was proved equal to the RTL with scan
-held off (run 41). With the records committed, `signoff run ... --release`
-passed under both configurations, and `make handoff-check` passed for both
-packages with each abstract equal to release 1.1's. Release 1.4 remains
-buildable from its commit, 1d8c80b, and its 800 MHz layout is replaced by
-release 1.5's, because the RTL changed.
+built from one RTL and one flow. The constraints derate the SRAMs' setup
+checks by 10%, as they derate their hold checks, so every macro input is
+checked against 55 ps. Synthesis reads the same constraints, so both
+layouts were built again (run 42). From a fresh clone of 4e64448 with an
+empty build folder, both grades gave SIGNOFF PASS with the lock (limits and
+bench) judged, in the functional and scan-shift modes at SS, TT and FF with
+extracted parasitics and 5% OCV, and with their goals met. Each final
+netlist was proved equal to the RTL with scan held off, and the project's
+own checks passed for both grades except two: the 800 MHz clock report
+before routing (below), and the drop sweep over eighteen bump alignments,
+which was not run to the end. With the records committed,
+`signoff run ... --release` passed under both configurations, and
+`make handoff-check` passed for both packages with each abstract equal to
+release 1.1's. Release 1.4 remains buildable from
+its commit, 1d8c80b, and release 1.5's layouts of run 41, which checked the
+SRAMs' setup against 50 ps, from 9f2bedb.
 
 The RTL differs from release 1.4's in one place: the egress readies reach
 only load enables, gate enables and 2:1 selects of values already in flops
@@ -87,23 +93,34 @@ gives a port-register gate that cannot climb a whole level a copy of its
 driver, and moves any gated branch that lands over 10 ps after the registers
 that it feeds (none did). The plan's section The 1 GHz grade gives the
 budgets and what was built, and `doc/integration.rst` says which package,
-constraints and timing models belong to each grade. A reviewer with no part
-in the tree steps read them against the requirements (findings H6 to H11).
+constraints and timing models belong to each grade. A review of the tree
+steps against the requirements gave findings H6 to H11.
 
 ### Open items
 
 Open items of sign-off and of the project's own checks (keys without a
 colon, a grade's ending in `@1ghz`) stand in `tb/pending`, one row each with
-its figure and cause. It holds two rows: the eighteen-alignment drop sweep
-(`make ir-sweep`) was not run to the end on either grade, since each case is
-a sign-off power and IR run of about 35 minutes and 6.7 GB. Review findings
-that stay open are marked in `doc/design_review.rst`.
+its figure and cause. It holds three rows:
+
+- `clock_report`: on the 800 MHz layout the port register
+  `u_sync.pin_message[24]` sits 44.5 ps from the mean at SS after the clock
+  tree and after repair, over the tree's own 40 ps limit before routing, so
+  `make clock-report`, and with it `make signoff`, fails. The tree predicted
+  36.3 ps: the register hangs on a driver copy (a BUFx8 that drives four
+  registers), and the prediction keeps the delay of the loaded leaf that the
+  copy replaces. After routing it is 45.5 ps from the mean, inside sign-off's
+  62.5 ps.
+- `ir_sweep` and `ir_sweep@1ghz`: the eighteen-alignment drop sweep
+  (`make ir-sweep`) was not run to the end on either grade, since each case
+  is a sign-off power and IR run of about 35 minutes and 6.7 GB.
+
+Review findings that stay open are marked in `doc/design_review.rst`.
 
 These are open or rest on assumptions:
 
 - The SRAMs have typical-only timing views (derated by 10% on delay and on
-  their hold checks), so the figures of paths, power and drop that touch them
-  are estimates.
+  their setup and hold checks), so the figures of paths, power and drop that
+  touch them are estimates.
 - Behind its gate a macro's outputs keep the last read's data (review
   finding G5). The bench catches a consumer of any of the ten macros that
   takes read data a cycle late (run 38), but each broken copy reads the
@@ -114,17 +131,21 @@ These are open or rest on assumptions:
   to the design (finding G6). The seed-2 draw's survivor at
   `sram_tlb_256x256.sv:29` writes a reserved bit of the TLB word, which
   nothing reads.
-- The grade's hold at FF is met by 1.4 ps, on `egr_awready` into
-  `aw_out_valid`, under the 4 ps that the flow's hold repair aims at. A top
-  that times the block flat may read hold a few ps worse than the block
-  alone, so it should time this path with the block's parasitics.
+- Hold at FF is met by 3.4 ps at 800 MHz (`rdm_rdata[44]` into the walker's
+  read data) and 3.8 ps at 1 GHz (a scan path in the W bank), under the 4 ps
+  that the flow's hold repair aims at. A top that times the block flat may
+  read hold a few ps worse than the block alone, so it should time these
+  paths with the block's parasitics.
 - The egress change gave the grade about 4 ps: its egress-input class is
-  still the worst at SS (+33.8 ps, `egr_wready` into the W bank's count less
-  one), since most of the path is the input's buffers along the east strip
-  and the flop's setup, not the logic that the change removed. Synthesis
+  still the worst at SS (+15.2 ps, `egr_awready` into the AW output gate's
+  enable), since most of the path is the input's buffers along the east
+  strip and the flop's setup, not the logic that the change removed. The
+  layout of run 41, with the SRAMs' setup checked against 50 ps, met it by
+  33.8 ps: the rebuilt netlist and layout differ throughout, not on this
+  path alone. Synthesis
   also folds the pop back into the flops' enables, so the rule holds in the
   RTL but not structurally in the netlist.
-- The port registers at 1 GHz are 27.6 ps from the mean after repair, 2.4 ps
+- The port registers at 1 GHz are 22.3 ps from the mean after repair, 7.7 ps
   inside the 30 ps limit, and the tree predicts leads against a mean that
   includes the ring's registers (finding H7). The driver copies are kept for
   gains as small as 1.3 ps (finding H6).
@@ -234,8 +255,10 @@ hold-buffer tables of the routed layout to `build/power/`, `build/area/` and
 `build/hold/`. `make slack-classes SIGNOFF_RUN=FOLDER` sorts every endpoint of a sign-off
 run's timing by class of path, `make worst-paths` times the routed layout
 again with that run's parasitics and lists the worst paths with their clock
-latencies (`PATHS_PERIOD_PS` at another period, `PATHS_FROM` and `PATHS_TO` for chosen paths), and `make
-placed-repair` repairs the placed design with ideal clocks as a measurement.
+latencies (`PATHS_PERIOD_PS` at another period, `PATHS_FROM` and `PATHS_TO`
+for chosen paths), `make macro-setup SIGNOFF_RUN=FOLDER` gives the worst
+setup slack at the SRAM inputs at each corner and times the worst path
+again, and `make placed-repair` repairs the placed design with ideal clocks as a measurement.
 `make bench-broken` applies each patch of `tests/cases/broken/` to a copy of
 the project and holds the bench to the failure, or the pass, that the patch
 names. `make model` runs the protocol models, `make spare-reach` and
