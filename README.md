@@ -229,8 +229,8 @@ seeds of the core_reset run, and the flow of each grade through placement
 with the floorplan, banned-cell and equivalence checks and the early
 sign-off of the placed design under that grade's configuration. These
 groups share no files and run side by side (`make -k -j 6`), so a failing
-group fails CI after the others finish. On a clean clone of 07f9725 with an
-empty home folder they took 14.9 minutes (run 41). Bench builds on one
+group fails CI after the others finish. On a clean clone of ef33e1c with an
+empty home folder they took 20.4 minutes (run 42). Bench builds on one
 machine take turns, two at a time (`BENCH_BUILD_LOCK`).
 
 Every make in one build folder must use the same `THREADS` (8 for the
