@@ -652,9 +652,10 @@ Caching is not visible at the ports except as reads saved on the read master,
 and these statements hold:
 
 * Every context read with OKAY is cached, V = 0 included, whatever the write
-  then does. A context stays cached until a ``CTX_INV`` of any stream with the
-  same sid[7:0], or a core reset. A stream whose sid[7:0] equals that of
-  another stream replaces it in the cache, so the two are read in turn.
+  then does. A context stays cached until a core reset, a ``CTX_INV`` of any
+  stream with the same sid[7:0], or a context read of another stream with the
+  same sid[7:0], one that fails included. A stream whose sid[7:0] equals that
+  of another stream replaces it in the cache, so the two are read in turn.
 * A translated page stays in the TLB until an invalidation removes it or a
   third page of the same set displaces the least recently used of two. The
   set is IPA[19:12] xor VMID[7:0], so two pages of one set used in turn are
